@@ -1,0 +1,82 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by reading it for faults in ordinary operation, in limits, errors and mode changes, and in its budgets. Each finding below has a failing case worked through the plan, the fix that the plan now carries, and the test or run that covers it. The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - All-hit quads every cycle: a pop of the result queue across the registered bank boundary lets a bank show a new result only every second cycle, so 500 quads per 1,000 cycles.
+     - serious
+     - Banks push results with a valid bit into result queues at the top, under one credit per FIFO write. The miss queue uses the same push and credit.
+     - bench run workload (FIGURE hit_quads_per_kcycle = 1000), and the miss burst in run backpressure (one L2 request per cycle)
+     - open
+   * - R2
+     - A quad lists a bank-2 line in slot 0. Looking slot 0 up in bank 0 without address bits [1:0] in the tag returns another line's texels.
+     - serious
+     - The request stage routes each slot by its address bits [1:0] and rewrites texel slots to bank numbers. Each L2 address is built from tag, set and bank. Two lines in one bank is a violation with a stated outcome.
+     - bench run fill_read (permuted slot orders against the reference), port assertion of the one-line-per-bank rule
+     - open
+   * - R3
+     - A repeater flop on the lookup bus makes the 4-cycle credit loop 5 cycles (800 quads per 1,000 cycles). The output loop needs 5 entries. A flop on the read command but not the fill path lets a fill and a read collide on the RAM port.
+     - serious
+     - Each pool equals its loop length counted in the RTL (lookup 5, result 4, output 5). No repeater flops. Fill and read command paths carry the same number of flops.
+     - bench runs workload and fill_read (fill and head read to one bank in the same and adjacent cycles), pipeline model
+     - open
+   * - R4
+     - Line {0,12} is requested, ``rst_n`` pulses, a new miss reallocates {0,12}, and the old fill is written as the new line's data.
+     - serious
+     - ``rst_n`` also resets the L2 crossbar's port for this cache (interface note). Fills for lines that are not pending are dropped.
+     - bench run core_reset (the L2 model discards responses at reset, plus a directed spurious fill)
+     - open
+   * - R5
+     - A synchronous reset never reaches flops behind a closed clock gate: set 5's counts survive a core reset, and the next miss to set 5 stalls the bank for good.
+     - serious
+     - ``texel_clock_gate`` opens for its enable, ``scan_en`` and the synchronised reset.
+     - bench run core_reset (reset in mid-traffic, then misses to every set), four-state reset simulation
+     - open
+   * - R6
+     - Handshakes complete at the edge that clears the state, and the top can send a lookup into a bank still in reset.
+     - serious
+     - Top and banks get the synchronised reset through the same number of registers. ``req_ready``, ``tex_valid``, ``l2req_valid`` and ``ring_out_valid`` are low in reset, and fills and ring words are dropped.
+     - bench runs core_reset and ring_reset (port assertion that no transfer completes in reset, an access in the first cycle after)
+     - open
+   * - R7
+     - The north strip carries 521 fill wires to ``u_bank1`` and 512 texel wires of ``u_bank0`` at the vertical channel, 95% of an 18 um strip.
+     - serious
+     - North strip of at least 30 um and south strip of at least 20 um, outline re-derived at 1.8:1, each region at most 60% of its tracks.
+     - top global route with no overflow, congestion map in the run record
+     - open
+   * - R8
+     - A bank of 172 x 86 um with about 3,300 um2 of cells and 3,112 um2 of RAM is at 43%, and outlines freeze for B0.
+     - serious
+     - Utilisation is cells with taps plus macros over the core, on the routed database. The outline comes from the trial placement's cell area.
+     - utilisation script on the routed bank
+     - open
+   * - R9
+     - The top's M8 straps never meet the banks' M6 supply pins: both run east to west, and the MX copies put a strap at other heights.
+     - serious
+     - M7 straps over every bank carry the vias from M8 onto the M6 pins.
+     - signoff grid, ir and lvs at the top
+     - open
+   * - R10
+     - About 4,600 bank flops in 10 chains is 459 a chain, over the planned 450.
+     - minor
+     - 11 chains, recounted from each netlist.
+     - scan shift simulation, floorplan and scan rule script
+     - open
+   * - R11
+     - The issue loop (pending vector out, read command back) is about 890 ps with those pins at the west end of the inner edge.
+     - minor
+     - Those pins sit at the east end of the inner edge, about 720 ps.
+     - top placed timing and the flat timing script
+     - open

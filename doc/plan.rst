@@ -1,0 +1,221 @@
+===================
+Texel cache plan
+===================
+
+The texel cache sits between the address unit (west), the filter unit (east), the L2 crossbar (north) and the register ring (south) of one shader-core cluster. It takes one quad of 16 texels per cycle. Each quad names up to four 64-byte lines, at most one in each of four banks. The four lines are looked up together, misses are sent to the L2 at once, and the texels leave in request order once their lines are present.
+
+The design is built in ASAP7 as a top level, ``texel_cache``, that contains four placements of one hardened partition, ``texel_bank`` (``u_bank0`` to ``u_bank3``). The core clock is 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. The ports and registers are specified in the texel cache interface note. This note gives the structure, the budgets behind it and the rules that the models and the testbench hold it to.
+
+Units
+=====
+
+Each bank contains:
+
+- a lookup queue of 5 entries, bypassed when empty
+- the tag array in flops (16 sets of 4 ways, a 34-bit tag, valid, pending and a 7-bit reference count per line)
+- the lookup and allocate stage, which finishes in one cycle
+- a miss queue of 8 entries, pushed to the top under credits
+- a result register, pushed to the top once per lookup under credits
+- two ``texel_data_ram`` (one ``fakeram7_64x256`` each), holding words 0 to 7 and 8 to 15 of every line, with one port shared by fill writes and reads
+- word select into a 512-bit bank texel register (16 slots, each one of 16 words)
+- the 64 pending bits as an output
+
+The top contains the request stage, four result queues, the miss landing buffers and round-robin miss arbiter with the L2 request register, the fill register and distributor, the reorder FIFO (four ``texel_fifo_ram``, one ``fakeregfile_64x64`` each) with its head and read control, the output crossbar and its 5-entry output queue, the hit and miss counters, and the ring node with its crossings.
+
+TAG_ENTRIES sets the tag array size. We plan 64 and accept 48 to 64, chosen from the first synthesis. Throughput is one quad per cycle at either size.
+
+Pipeline
+========
+
+A hit with nothing queued ahead passes these registers. The texel transfer completes 10 cycles after the request transfer, against the specification's limit of 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 1
+     - request input register
+     - top, west
+   * - 2
+     - lookup queue head (bypassed when empty)
+     - bank
+   * - 3
+     - lookup result, with tags, counts and pending updated
+     - bank
+   * - 4
+     - results written into the fourth FIFO RAM
+     - top
+   * - 5
+     - FIFO read of the head entry
+     - top
+   * - 6
+     - head register and issue decision
+     - top
+   * - 7
+     - read command register
+     - bank
+   * - 8
+     - data RAM read
+     - bank
+   * - 9
+     - bank texel register
+     - bank
+   * - 10
+     - texel register, head of the output queue
+     - top, east
+
+No top-level wire needs a repeater flop. The longest is from the bank texel pins to the east column, about 510 um or 300 ps at SS, so the three spare cycles stay unused.
+
+Every credit pool equals the length of its loop in registers, counted in the RTL. A flop added to a loop later adds an entry to its pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool
+     - entries
+     - loop
+   * - lookup credits, per bank
+     - 5
+     - request stage to queue pop and back, 4 cycles, plus one spare
+   * - result credits, per bank
+     - 4
+     - result push, queue pop and credit return, 4 cycles
+   * - miss credits, per bank
+     - 4
+     - miss push, landing buffer pop and credit return, 4 cycles
+   * - output credits
+     - 5
+     - issue decision to credit return, 5 cycles
+
+Fill writes and read commands reach a bank's RAMs through the same number of registers (top fill register and head register, then the bank's fill and read command registers). A fill in the top's fill register therefore blocks issue of a head quad that uses that bank in the same cycle, and fills never wait.
+
+Line state
+==========
+
+- A lookup that matches a valid tag hits and increments the line's count. A pending line can be hit.
+- A lookup that misses takes the lowest-numbered way whose count is zero, writes its tag, sets valid and pending, sets the count to 1, and pushes a miss. With no such way, or with the miss queue full, or with no result credit, that bank's lookups wait and the other banks go on.
+- A read at the head decrements the count of every line that the quad uses. An increment and a decrement of one line in one cycle cancel.
+- A fill writes both data RAMs and clears pending. A fill for a line that is not pending is dropped.
+- Lookup and update finish in one cycle, so back-to-back quads to one set see each other's allocation.
+- Invalidate-all travels as a marker in the lookup stream. It clears valid on every line. Lines that are pending or held keep serving the quads that already looked them up.
+- A pending line always has a count of at least 1, because the quad that allocated it holds it until its read, and its read waits for the fill. A pending line is therefore never chosen for replacement.
+- Quads in flight are at most 64 in the FIFO plus those in the request and lookup stages, so a 7-bit count cannot overflow.
+- A bank waits only on counts held by older quads, and the oldest quad never waits on a younger one, so lookups cannot deadlock.
+
+These rules are checked by two Murphi models before the tag and head RTL, described in the model note.
+
+Resets
+======
+
+Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Each domain's reset is synchronised once (``texel_sync``) and then passes one distribution register in the top and one in each bank, so both levels enter and leave reset at the same edge. ``texel_clock_gate`` opens for its enable, for ``scan_en`` and during reset, so that reset reaches flops behind a closed gate.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - fakeram7_64x256 (1RW)
+     - 8
+     - 33.25 x 46.8
+     - two per bank, 64 lines of 64 bytes
+   * - fakeregfile_64x64 (1R1W)
+     - 4
+     - 8.36 x 28.0
+     - reorder FIFO, 64 quads of 256 bits
+
+Both have only a typical Liberty view, so every timing and power figure that rests on them is an estimate, and their instances carry a 10% derate. All their pins are on the left edge on M4. Their inputs need about 50 ps of hold. The kit ships no usable simulation model for either, so we keep our own behind the wrappers.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - main contents
+   * - texel_bank
+     - 26,000 cells, about 4,600 flops
+     - tags 2,752 flops (64 x 43), fill and texel registers 1,030, queues and pipeline 800
+   * - texel_cache, own logic
+     - 12,000 cells, about 4,500 flops
+     - output queue 2,880 (5 x 576), request, head and fill registers 1,100
+
+Floorplan
+=========
+
+The bank outline follows from its cell area. With about 3,400 um2 of cells after scan and the tree, and 3,112 um2 of data RAM, a 50% utilisation needs about 13,000 um2, so the first outline is 160 x 80 um (2:1). The trial placement's cell area sets the final outline, which then stays fixed for B0.
+
+The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``u_bank1`` (east) at R0, and the south row ``u_bank2`` and ``u_bank3`` at MX, so the master's inner edge always faces the central channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - west column
+     - 6
+     - request input register
+   * - bank array
+     - 2 x 160 + 12, by 2 x 80 + 12
+     - four banks, one horizontal and one vertical channel of 12 um
+   * - east column
+     - 60
+     - FIFO RAMs (pins facing west), result queues, head and read control, last crossbar stage, output queue and texel register
+   * - north strip
+     - 30
+     - fill register, miss arbiter, L2 request register, north half of the crossbar
+   * - south strip
+     - 20
+     - ring node, counters and crossings, south half of the crossbar
+
+The die is then 398 x 222 um, close to the 1.8:1 of the specification.
+
+The channels are sized by track count. Each region is planned to use at most 60% of its tracks.
+
+- The central channel carries the lookups (4 x 41), results and pending vectors (4 x 72), read commands (4 x 7 and 64 broadcast) and the fills. At 12 um it has 311 tracks on M2, 250 on M4 and 187 on M6, 748 in all, and about 410 wires cross it at the vertical channel.
+- The north strip carries, at the vertical channel, the 521 fill wires on their way to ``u_bank1`` and the 512 texel wires of ``u_bank0``, about 1,030 wires. At 30 um it has about 1,870 horizontal tracks, so it is 55% full.
+- Texel data never crosses a channel, because M7 over a bank runs only north to south. M7 over the north banks carries the fill wires (about 19% of its tracks) and the power straps (about 22%).
+
+Bank pins sit on the inner edge (south in the master) for lookups, results, misses, read commands, pending vector, fills, clock, reset and scan, with the pending vector and read command at the east end. The outer edge (north) holds the 512 texel bits. In the bank, the two data RAMs sit at the outer edge with their pin edges facing the centre. Word select and the texel register lie between them and the outer edge, and the tag array and allocate logic lie along the inner edge near the lookup pins.
+
+With the pending pins and read command at the east end of the inner edge, the issue loop (pending vector out, issue decision, read command back) is about 720 ps at SS. At the west end it would be about 890 ps.
+
+Clocks
+======
+
+``clk`` enters on the south edge under the vertical channel. Its trunk runs up the vertical channel and along the central channel to the four bank clock pins, at the middle of each inner edge. The top's tree is balanced against the clock latency that the bank's timing views give. The RAM clock pins hang on the register tree, not on a separate macro tree. ``ring_clk`` has its own small tree in the south strip.
+
+Power
+=====
+
+- Bank: M1 and M2 rails, M5 and M6 straps, with the M6 straps as the supply pins. M5 straps over the data RAMs reach their M4 supply pins.
+- Top: M8 and M9 straps from the bumps. M6 and M8 both run east to west, so M7 straps over every bank cross both and carry the vias from M8 down onto the bank's M6 pins. The top's own regions have M1 and M2 rails with M5 and M6 straps.
+- Signals use M1 to M6 in the bank and M1 to M7 at the top.
+- The static IR-drop limit of 3% is shared as 1.0% to the bank and 2.0% to the top, because the drops add. The top is fed from VDD and VSS bumps on M9, each rail on a 50 um grid, offset by half a pitch. Data RAMs count 5 mW each and FIFO RAMs 2 mW each.
+
+Scan
+====
+
+Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has about 4,600 flops, so it has 11 chains, counted again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 11 chains of its own core-clock flops and one of its ring-clock flops, 56 in all.
+
+Timing, Vt and hold
+===================
+
+- Port budgets are the specification's (requests 380 ps, texels 425 ps, L2 requests and fills 500 ps, ring 2.0 ns), at a BUFx2 driver and 4 fF. Every bank input feeds a register and every bank output comes from a register, so the bank's budgets split each top-level path between the top wire and the bank. The split is derived in the constraints note.
+- Setup is closed at SS with 30 ps of uncertainty and 5% derates. Hold is closed at SS and FF with 5 ps in A0. The data transition limit is 200 ps in A0 and clock nets are held to 100 ps.
+- LVT is the base library. SLVT is used only where timing repair needs it, planned at no more than 20% of cells at each level against the limit of 25%.
+- Long paths are fixed in the RTL. The known one is the per-set allocate decision, which stays in one cycle.
+
+B0 ECO
+======
+
+B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 150 ps. It is a script on A0's routed databases that adds buffers, resizes cells and swaps Vt. RTL, clock tree, macros, pins and outlines stay frozen, at most 3% of instances are added and no cell moves more than 1 um. The bank ECO is one script on the master, checked in all four placements by the flat timing script. A0 is closed to A0's own targets, and leaves free sites near the RAM inputs and port registers for the B0 buffers.
