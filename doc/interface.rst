@@ -144,7 +144,7 @@ L2 request port (north)
      - out
      - line ID, returned with the fill
 
-A line ID is ``{bank, set, way}``, with the bank in bits [7:6]. Exactly one L2 request is made for each allocation of a line. A line that is valid, pending or not, is never requested again until it has been invalidated or replaced. At most one request is outstanding for each line ID.
+A line ID is ``{bank, set, way}``, with the bank in bits [7:6]. A miss takes the lowest-numbered way of its set whose reference count is zero. Exactly one L2 request is made for each allocation of a line. A line that is valid, pending or not, is never requested again until it has been invalidated or replaced. At most one request is outstanding for each line ID.
 
 Requests from one bank leave in the order of that bank's lookups. The four banks are served round-robin, so the order between banks is free. With ``l2req_ready`` high, a burst of misses in one bank gives one request in every cycle.
 
@@ -397,8 +397,10 @@ The bank ``texel_bank`` is placed four times, as ``u_bank0`` to ``u_bank3``. All
      - out
      - the bank texel register
 
+A lookup that misses waits at the head of the lookup queue while no way of its set has a zero count or the miss queue is full. Any lookup waits while no result credit is left. Markers need no credit.
+
 The top holds as many credits for each push as the loop between its queue and the bank is long, counted in registers. A bank never pushes without a credit. Lookup credits return as entries leave the lookup queue, result and miss credits as the top frees queue entries.
 
-A read command presented in cycle ``n`` gives the selected words on ``texel`` in cycle ``n + 3``. Slot ``t`` of ``texel`` holds word ``rd_word[4*t+3 : 4*t]`` of the line. ``texel`` is zero in a cycle whose command of three cycles before had ``rd_valid`` low. A read decrements the count of its line.
+A read command presented in cycle ``n`` gives the selected words on ``texel`` in cycle ``n + 3``. Slot ``t`` of ``texel`` holds word ``rd_word[4*t+3 : 4*t]`` of the line. ``texel`` is zero in a cycle whose command of three cycles before had ``rd_valid`` low. A read decrements the count of its line at the edge that reads the RAMs, which ends cycle ``n + 1``. The line can be chosen for replacement from the next cycle on, and its new fill can reach the RAMs only later still, so the read always returns the old line.
 
 A fill presented in cycle ``n`` is written to the data RAMs at the edge that ends cycle ``n + 1``, and the line's pending bit clears at the same edge. The top never presents a fill and a read command for one bank in the same cycle, because both take the single RAM port at the same edge.
