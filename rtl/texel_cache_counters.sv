@@ -1,0 +1,50 @@
+// Hit and miss counters in the core domain, with the snapshot that the ring reads.
+module texel_cache_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        result_write,
+  input  logic [3:0]  result_used,
+  input  logic [3:0]  result_hit,
+  input  logic        snapshot,
+  output logic [31:0] hit_snapshot,
+  output logic [31:0] miss_snapshot
+);
+
+  logic [31:0] hit_count;
+  logic [31:0] miss_count;
+  logic [2:0]  hits;
+  logic [2:0]  misses;
+
+  // RESULTS OF ONE QUAD
+  always_comb begin
+    hits = 3'd0;
+    misses = 3'd0;
+    for (int b = 0; b < 4; b++) begin
+      hits = hits + 3'(result_used[b] && result_hit[b]);
+      misses = misses + 3'(result_used[b] && !result_hit[b]);
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_count <= '0;
+      miss_count <= '0;
+    end else if (result_write) begin
+      hit_count <= hit_count + 32'(hits);
+      miss_count <= miss_count + 32'(misses);
+    end
+  end
+
+  // SNAPSHOT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_snapshot <= '0;
+      miss_snapshot <= '0;
+    end else if (snapshot) begin
+      hit_snapshot <= hit_count;
+      miss_snapshot <= miss_count;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1222 @@
+module texel_cache_tb;
+  import texel_tb_pkg::*;
+
+  localparam logic [6:0] CTRL    = 7'h00;
+  localparam logic [6:0] STATUS  = 7'h01;
+  localparam logic [6:0] HIT_LO  = 7'h02;
+  localparam logic [6:0] HIT_HI  = 7'h03;
+  localparam logic [6:0] MISS_LO = 7'h04;
+  localparam logic [6:0] MISS_HI = 7'h05;
+
+  localparam logic [15:0] ENABLE     = 16'h0001;
+  localparam logic [15:0] INVALIDATE = 16'h0002;
+  localparam logic [15:0] SNAPSHOT   = 16'h0004;
+
+  // CLOCKS, RESETS AND PORTS
+  logic         clk = 0;
+  logic         ring_clk = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic         scan_en = 0;
+  logic [55:0]  scan_in = '0;
+  logic [55:0]  scan_out;
+
+  logic         req_valid = 0;
+  logic         req_ready;
+  logic [3:0]   req_line_valid = '0;
+  logic [159:0] req_line_addr = '0;
+  logic [31:0]  req_texel_slot = '0;
+  logic [63:0]  req_texel_word = '0;
+  logic [63:0]  req_sideband = '0;
+
+  logic         tex_valid;
+  logic         tex_ready = 0;
+  logic [511:0] tex_data;
+  logic [63:0]  tex_sideband;
+
+  logic         l2req_valid;
+  logic         l2req_ready;
+  logic [39:0]  l2req_addr;
+  logic [7:0]   l2req_line_id;
+  logic         fill_valid;
+  logic [7:0]   fill_line_id;
+  logic [511:0] fill_data;
+
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  texel_cache dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_line_valid (req_line_valid),
+    .req_line_addr  (req_line_addr),
+    .req_texel_slot (req_texel_slot),
+    .req_texel_word (req_texel_word),
+    .req_sideband   (req_sideband),
+    .tex_valid      (tex_valid),
+    .tex_ready      (tex_ready),
+    .tex_data       (tex_data),
+    .tex_sideband   (tex_sideband),
+    .l2req_valid    (l2req_valid),
+    .l2req_ready    (l2req_ready),
+    .l2req_addr     (l2req_addr),
+    .l2req_line_id  (l2req_line_id),
+    .fill_valid     (fill_valid),
+    .fill_line_id   (fill_line_id),
+    .fill_data      (fill_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // RESET WINDOWS
+  // A domain is in reset from the fourth edge after its port falls to the third edge after it rises.
+  // The counters are updated at the edge, so the windows below describe the edge being sampled.
+  int  core_low_edges = 0;
+  int  core_high_edges = 0;
+  bit  monitor_on = 0;
+  wire core_in_reset = (!rst_n && core_low_edges + 1 >= 4) || (rst_n && core_high_edges + 1 <= 3);
+  wire reset_settling = !rst_n || core_high_edges + 1 <= 4;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      core_high_edges <= core_high_edges + 1;
+    end
+    if (core_in_reset)
+      monitor_on <= 1;
+  end
+
+  texel_l2_model u_l2 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_in_reset  (core_in_reset && monitor_on),
+    .reset_settling (reset_settling || !monitor_on),
+    .l2req_valid    (l2req_valid),
+    .l2req_ready    (l2req_ready),
+    .l2req_addr     (l2req_addr),
+    .l2req_line_id  (l2req_line_id),
+    .fill_valid     (fill_valid),
+    .fill_line_id   (fill_line_id),
+    .fill_data      (fill_data)
+  );
+
+  texel_ring_agent u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // BENCH STATE
+  string       test = "workload";
+  real         period_ns = 0.943;
+  longint      cycle = 0;
+  longint      cycle_limit = 40000;
+  int          errors = 0;
+  int          warnings = 0;
+
+  quad_t       offered[$];
+  accepted_t   in_flight[$];
+  int unsigned next_id = 0;
+  int unsigned quads_checked = 0;
+  longint      accepted_at[int unsigned];
+  longint      left_at[int unsigned];
+  longint      last_progress = 0;
+
+  int unsigned used_lines = 0;       // valid bank lookups since the last core reset
+  int unsigned epoch_first = 0;
+  int unsigned epoch_last = 0;
+
+  int unsigned gap_pct = 0;
+  bit          offer_paused = 0;
+  bit          violation_expected = 0;
+  bit          enable_off = 0;      // no request may be accepted
+  int unsigned tex_ready_pct = 100;
+  int unsigned tex_low = 0;
+
+  bit          first_after_reset = 0;
+  int          first_accept_edge = -1;
+  int          latency_last = 0;
+  int          latency_worst = 0;
+
+  bit          window_armed = 0;
+  int unsigned window_quad = 0;
+  longint      window_start = -1;
+  int          window_count = 0;
+  int          window_figure = -1;
+
+  logic        tex_stalled = 0;
+  logic [511:0] tex_data_held;
+  logic [63:0] tex_sideband_held;
+  bit          req_taken = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR %0t cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_l2.errors + u_ring.errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("SUMMARY test %s: %0d quads checked, %0d L2 requests, %0d ring words, %0d warnings, %0d errors",
+             test, quads_checked, u_l2.total_requests, u_ring.words_out, warnings, total_errors());
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    realtime high_time;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_time) clk = 1;
+      #(high_time) clk = 0;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles, %0d quads in flight, %0d waiting",
+                     cycle_limit, in_flight.size(), offered.size()));
+      finish_run();
+    end
+  end
+
+  // REQUEST, TEXEL AND RESET MONITOR
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      if (core_in_reset && req_ready)
+        fail("req_ready high while the core domain is in reset");
+      if (core_in_reset && tex_valid)
+        fail("tex_valid high while the core domain is in reset");
+
+      if (req_valid && two_in_one_bank({req_line_valid, req_line_addr, req_texel_slot, req_texel_word, req_sideband})) begin
+        assert (violation_expected)
+        else fail($sformatf("request offers two valid lines in one bank: valid %b addr %h",
+                            req_line_valid, req_line_addr));
+        if (violation_expected) begin
+          warnings++;
+          $display("WARNING %0t: request breaks the one-line-per-bank rule, as intended here", $time);
+        end
+      end
+
+      // Request transfer
+      if (req_valid && req_ready) begin
+        accepted_t a;
+        if (enable_off)
+          fail("request accepted after ENABLE was cleared");
+        if (first_after_reset) begin
+          first_accept_edge = core_high_edges + 1;
+          first_after_reset = 0;
+        end
+        a.quad = offered.pop_front();
+        a.id = next_id;
+        a.epoch_first = epoch_first;
+        a.epoch_last = epoch_last;
+        a.accepted = cycle;
+        in_flight.push_back(a);
+        accepted_at[next_id] = cycle;
+        next_id++;
+        used_lines += banks_used(a.quad);
+        for (int b = 0; b < 4; b++)
+          if (bank_owner(a.quad, b) >= 0)
+            u_l2.referenced[slot_address(a.quad, bank_owner(a.quad, b))] = 1;
+        req_taken = 1;
+        last_progress = cycle;
+      end
+
+      // Texel transfer
+      if (tex_stalled && !reset_settling) begin
+        if (!tex_valid)
+          fail("tex_valid dropped before its transfer");
+        else if (tex_data !== tex_data_held || tex_sideband !== tex_sideband_held)
+          fail("tex_data or tex_sideband changed while tex_ready was low");
+      end
+      tex_stalled <= tex_valid && !tex_ready;
+      tex_data_held <= tex_data;
+      tex_sideband_held <= tex_sideband;
+
+      if (tex_valid && tex_ready) begin
+        if (in_flight.size() == 0) begin
+          fail($sformatf("quad leaves with none in flight (sideband %h)", tex_sideband));
+        end else begin
+          accepted_t a;
+          string mismatch;
+          a = in_flight.pop_front();
+          mismatch = texel_quad::mismatch(a, tex_data, tex_sideband);
+          if (mismatch != "")
+            fail(mismatch);
+          quads_checked++;
+          left_at[a.id] = cycle;
+          latency_last = int'(cycle - a.accepted);
+          if (window_armed && a.id == window_quad) begin
+            window_armed = 0;
+            window_start = cycle;
+            window_count = 0;
+          end
+        end
+        last_progress = cycle;
+        if (window_start >= 0 && cycle > window_start && cycle <= window_start + 1000)
+          window_count++;
+      end
+      if (window_start >= 0 && cycle == window_start + 1000) begin
+        window_figure = window_count;
+        window_start = -1;
+      end
+    end
+  end
+
+  // REQUEST AND TEXEL DRIVERS
+  always @(negedge clk) begin
+    if (!(req_valid && !req_taken)) begin
+      req_taken = 0;
+      if (offered.size() > 0 && !offer_paused && $urandom_range(99) >= gap_pct) begin
+        req_valid <= 1;
+        {req_line_valid, req_line_addr, req_texel_slot, req_texel_word, req_sideband} <= offered[0];
+      end else begin
+        req_valid <= 0;
+        req_line_valid <= 4'($urandom);
+        req_line_addr <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+        req_texel_slot <= $urandom;
+        req_texel_word <= {$urandom, $urandom};
+        req_sideband <= {$urandom, $urandom};
+      end
+    end
+
+    if (tex_low > 0) begin
+      tex_ready <= 0;
+      tex_low = tex_low - 1;
+    end else begin
+      tex_ready <= ($urandom_range(99) < tex_ready_pct);
+    end
+  end
+
+  // STIMULUS HELPERS
+  // Offer a quad and return the ID it will get
+  function automatic int unsigned offer(quad_t q);
+    offered.push_back(q);
+    return next_id + offered.size() - 1;
+  endfunction
+
+  function automatic int unsigned offer_lines(bit [3:0] banks, logic [39:0] lines[4], int zero_pct = 0);
+    int order[4];
+    texel_quad::random_order(order);
+    return offer(texel_quad::make(banks, lines, zero_pct, order));
+  endfunction
+
+  // Random quads over lines_per_set tags from tag_base in every set of every bank
+  task automatic offer_random(int count, longint tag_base, int lines_per_set, int sets = 16,
+                              int bank_pct = 100, int zero_pct = 2);
+    for (int n = 0; n < count; n++) begin
+      bit [3:0]    banks;
+      logic [39:0] lines[4];
+      for (int b = 0; b < 4; b++) begin
+        banks[b] = $urandom_range(99) < bank_pct;
+        lines[b] = line_address(b, $urandom_range(sets - 1), tag_base + $urandom_range(lines_per_set - 1));
+      end
+      void'(offer_lines(banks, lines, zero_pct));
+    end
+  endtask
+
+  // One quad per line index, touching every set of every bank once per tag
+  task automatic offer_sweep(longint tag_base, int lines_per_set, int sets = 16);
+    for (int k = 0; k < lines_per_set; k++)
+      for (int s = 0; s < sets; s++) begin
+        logic [39:0] lines[4];
+        for (int b = 0; b < 4; b++)
+          lines[b] = line_address(b, (s + 5 * b) % sets, tag_base + k);
+        void'(offer_lines(4'hF, lines));
+      end
+  endtask
+
+  task automatic drain(int limit = 4000);
+    last_progress = cycle;
+    while (offered.size() > 0 || in_flight.size() > 0 || req_valid) begin
+      @(posedge clk);
+      if (cycle - last_progress > limit) begin
+        fail($sformatf("no progress for %0d cycles: %0d quads in flight, %0d offered, req_ready %b, tex_valid %b, %0d fills outstanding",
+                       limit, in_flight.size(), offered.size(), req_ready, tex_valid, u_l2.outstanding.size()));
+        finish_run();
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic check_fills_done();
+    repeat (4) @(posedge clk);
+    if (u_l2.outstanding.size() != 0)
+      fail($sformatf("%0d fills still outstanding after every quad has left, first for %h",
+                     u_l2.outstanding.size(), u_l2.outstanding[0].addr));
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // RING HELPERS
+  task automatic ring_expect(logic [6:0] addr, logic [15:0] value, string what);
+    logic [15:0] seen;
+    u_ring.read(addr, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, seen, value));
+  endtask
+
+  // Write 1 to a self-clearing CTRL bit and wait until it reads 0
+  task automatic ring_pulse(logic [15:0] bit_mask, logic [15:0] enable, string what);
+    logic [15:0] seen;
+    int          tries;
+    u_ring.write(CTRL, enable | bit_mask);
+    tries = 0;
+    do begin
+      u_ring.read(CTRL, seen);
+      tries++;
+    end while ((seen & bit_mask) != 0 && tries < 20);
+    if ((seen & bit_mask) != 0)
+      fail($sformatf("%s still reads 1 after %0d reads", what, tries));
+    if ((seen & ENABLE) != enable)
+      fail($sformatf("ENABLE reads %0d during %s, expected %0d", seen[0], what, enable[0]));
+  endtask
+
+  task automatic check_counters(string when, logic [15:0] enable = ENABLE);
+    logic [15:0] hit_lo;
+    logic [15:0] hit_hi;
+    logic [15:0] miss_lo;
+    logic [15:0] miss_hi;
+    int unsigned misses;
+    int unsigned hits;
+    ring_pulse(SNAPSHOT, enable, "SNAPSHOT");
+    u_ring.read(HIT_LO, hit_lo);
+    u_ring.read(HIT_HI, hit_hi);
+    u_ring.read(MISS_LO, miss_lo);
+    u_ring.read(MISS_HI, miss_hi);
+    misses = u_l2.requests;
+    hits = used_lines - misses;
+    if ({hit_hi, hit_lo} !== hits || {miss_hi, miss_lo} !== misses)
+      fail($sformatf("%s: snapshot reads %0d hits and %0d misses, bench counts %0d and %0d",
+                     when, {hit_hi, hit_lo}, {miss_hi, miss_lo}, hits, misses));
+    else
+      $display("counters %s: %0d hits, %0d misses", when, hits, misses);
+  endtask
+
+  // RESET HELPERS
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+    in_flight.delete();
+    used_lines = 0;
+    first_after_reset = 1;
+    first_accept_edge = -1;
+  endtask
+
+  task automatic ring_reset(int low_cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (low_cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic power_on();
+    fork
+      begin
+        repeat (6) @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+      begin
+        repeat (20) @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  task automatic finish_test();
+    drain();
+    check_fills_done();
+    check_counters("at end of run");
+    idle(10);
+    finish_run();
+  endtask
+
+
+  // ENABLE HELPERS
+  // The node must act on ENABLE within 4 cycles. One more edge is allowed for a registered req_ready.
+  realtime last_accept_time = 0;
+  realtime first_accept_time = 0;
+  bit      watch_accept = 0;
+
+  function automatic int edges_after(realtime from, realtime to);
+    return int'($ceil((to - from) / period_ns));
+  endfunction
+
+  task automatic disable_requests();
+    realtime data_time;
+    u_ring.write(CTRL, 16'h0000);
+    data_time = u_ring.data_word_time;
+    enable_off = 1;
+    if (last_accept_time > data_time && edges_after(data_time, last_accept_time) > 5)
+      fail($sformatf("request accepted %0d cycles after the ENABLE write arrived", edges_after(data_time, last_accept_time)));
+    else if (last_accept_time > data_time)
+      $display("note: last request accepted %0d cycles after the ENABLE write arrived", edges_after(data_time, last_accept_time));
+  endtask
+
+  task automatic enable_requests();
+    realtime data_time;
+    enable_off = 0;
+    watch_accept = 1;
+    u_ring.write(CTRL, ENABLE);
+    data_time = u_ring.data_word_time;
+    repeat (200) begin
+      if (!watch_accept)
+        break;
+      @(posedge clk);
+    end
+    if (watch_accept)
+      fail("no request accepted after ENABLE was set again");
+    else if (edges_after(data_time, first_accept_time) > 5)
+      fail($sformatf("first request accepted %0d cycles after ENABLE was set", edges_after(data_time, first_accept_time)));
+    else
+      $display("note: acceptance resumed %0d cycles after the ENABLE write arrived", edges_after(data_time, first_accept_time));
+    watch_accept = 0;
+  endtask
+
+  always @(posedge clk)
+    if (monitor_on && req_valid && req_ready) begin
+      last_accept_time = $realtime;
+      if (watch_accept) begin
+        first_accept_time = $realtime;
+        watch_accept = 0;
+      end
+    end
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint      base;
+    int unsigned requests_before;
+    base = 64'h1000;
+    u_l2.delay_min = 8;
+    u_l2.delay_max = 60;
+    tex_ready_pct = 95;
+    gap_pct = 10;
+
+    // Misses first
+    offer_sweep(base, 2);
+    offer_random(200, base, 2, 16, 90, 3);
+    drain();
+
+    // Confirm the working set is resident
+    for (int pass = 0; pass < 4; pass++) begin
+      requests_before = u_l2.requests;
+      offer_sweep(base, 2);
+      drain();
+      if (u_l2.requests == requests_before)
+        break;
+      if (pass == 3)
+        fail("two lines per set still miss after four passes");
+    end
+
+    // All hits, one quad offered in every cycle
+    tex_ready_pct = 100;
+    gap_pct = 0;
+    requests_before = u_l2.requests;
+    window_quad = next_id;
+    window_armed = 1;
+    offer_random(1100, base, 2, 16, 100, 0);
+    drain();
+    if (u_l2.requests != requests_before)
+      fail($sformatf("%0d L2 requests in the all-hit phase", u_l2.requests - requests_before));
+    if (window_figure < 0) begin
+      fail("the 1000-cycle throughput window did not complete");
+    end else begin
+      $display("FIGURE hit_quads_per_kcycle %0d", window_figure);
+      if (window_figure < 1000)
+        fail($sformatf("%0d quads left in 1000 all-hit cycles, expected 1000", window_figure));
+    end
+
+    finish_test();
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    longint      base;
+    logic [39:0] lines[4];
+    int unsigned requests_before;
+    int unsigned id;
+    int          worst;
+    base = 64'h2000;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 12;
+    offer_sweep(base, 1, 4);
+    drain();
+
+    worst = 0;
+    for (int n = 0; n < 24; n++) begin
+      bit [3:0] banks;
+      int       latency;
+      banks = (n < 4) ? 4'hF : 4'($urandom_range(15, 1));
+      for (int b = 0; b < 4; b++)
+        lines[b] = line_address(b, $urandom_range(3), base);
+      requests_before = u_l2.requests;
+      id = offer_lines(banks, lines, 2);
+      drain();
+      latency = int'(left_at[id] - accepted_at[id]);
+      if (u_l2.requests != requests_before)
+        fail($sformatf("hit quad %0d made an L2 request", id));
+      if (latency != 10)
+        fail($sformatf("hit quad %0d left %0d cycles after its request, expected 10", id, latency));
+      if (latency > worst)
+        worst = latency;
+      idle($urandom_range(6, 2));
+    end
+
+    // No valid slot at all
+    id = offer_lines(4'h0, lines, 0);
+    drain();
+
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 13)
+      fail($sformatf("worst hit latency %0d cycles is over the limit of 13", worst));
+    finish_test();
+  endtask
+
+  // CONFLICTS
+  task automatic run_conflicts();
+    longint      base;
+    logic [39:0] lines[4];
+    logic [39:0] same;
+    logic [39:0] other;
+    int unsigned first;
+    int unsigned second;
+    int unsigned accepted_before;
+    base = 64'h3000;
+
+    // Ten lines on bank 1 set 7 and eight on bank 3 set 0, with slow fills
+    u_l2.delay_min = 40;
+    u_l2.delay_max = 120;
+    for (int n = 0; n < 60; n++) begin
+      for (int b = 0; b < 4; b++)
+        lines[b] = line_address(b, $urandom_range(15), base + $urandom_range(1));
+      lines[1] = line_address(1, 7, base + 16 + $urandom_range(9));
+      lines[3] = line_address(3, 0, base + 32 + $urandom_range(7));
+      void'(offer_lines(4'hF, lines, 2));
+    end
+    drain();
+
+    // Full miss queues behind a stopped L2 port
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 20;
+    u_l2.ready_low = 400;
+    accepted_before = next_id;
+    offer_sweep(base + 64, 2);
+    idle(380);
+    $display("note: %0d of 32 quads accepted while l2req_ready was low", next_id - accepted_before);
+    drain();
+
+    // Back-to-back quads on one set
+    u_l2.delay_min = 30;
+    u_l2.delay_max = 60;
+    for (int b = 0; b < 4; b++) begin
+      same = line_address(b, 4 + b, base + 200 + b);
+      lines[b] = same;
+      first = offer_lines(4'(1 << b), lines);
+      second = offer_lines(4'(1 << b), lines);
+      drain();
+      if (accepted_at[second] != accepted_at[first] + 1)
+        fail($sformatf("quads %0d and %0d were not accepted back to back", first, second));
+      if (u_l2.count_for(same) != 1)
+        fail($sformatf("line %h requested %0d times by two back-to-back quads", same, u_l2.count_for(same)));
+
+      same = line_address(b, 12, base + 210 + b);
+      other = line_address(b, 12, base + 220 + b);
+      lines[b] = same;
+      first = offer_lines(4'(1 << b), lines);
+      lines[b] = other;
+      second = offer_lines(4'(1 << b), lines);
+      drain();
+      if (accepted_at[second] != accepted_at[first] + 1)
+        fail($sformatf("quads %0d and %0d were not accepted back to back", first, second));
+      if (u_l2.count_for(same) != 1 || u_l2.count_for(other) != 1)
+        fail($sformatf("lines %h and %h on one set requested %0d and %0d times",
+                       same, other, u_l2.count_for(same), u_l2.count_for(other)));
+    end
+
+    for (int b = 0; b < 4; b++)
+      lines[b] = line_address(b, 9, base + 230);
+    first = offer_lines(4'hF, lines);
+    second = offer_lines(4'hF, lines);
+    drain();
+    for (int b = 0; b < 4; b++)
+      if (u_l2.count_for(lines[b]) != 1)
+        fail($sformatf("line %h requested %0d times by two back-to-back quads", lines[b], u_l2.count_for(lines[b])));
+
+    // Hit on a pending line
+    u_l2.delay_min = 80;
+    u_l2.delay_max = 80;
+    same = line_address(2, 3, base + 300);
+    lines[2] = same;
+    first = offer_lines(4'b0100, lines);
+    idle(20);
+    for (int b = 0; b < 4; b++)
+      if (b != 2)
+        lines[b] = line_address(b, 3, base + 301);
+    second = offer_lines(4'hF, lines);
+    drain();
+    if (u_l2.count_for(same) != 1)
+      fail($sformatf("pending line %h requested %0d times", same, u_l2.count_for(same)));
+    if (left_at[second] - accepted_at[first] < 80)
+      fail("quad that hit a pending line left before the fill");
+
+    finish_test();
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    longint      base;
+    logic [39:0] lines[4];
+    longint      previous;
+    base = 64'h4000;
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 40;
+    gap_pct = 5;
+
+    // Random low periods on both ready inputs
+    offer_random(400, base, 3, 16, 80, 3);
+    for (int n = 0; n < 6; n++)
+      void'(offer_lines(4'h0, lines));
+    tex_ready_pct = 70;
+    u_l2.ready_pct = 70;
+    while (offered.size() > 0 || in_flight.size() > 0) begin
+      case ($urandom_range(3))
+        0: tex_low = $urandom_range(60, 1);
+        1: u_l2.ready_low = $urandom_range(60, 1);
+        2: tex_low = $urandom_range(250, 150);
+        default: ;
+      endcase
+      idle($urandom_range(80, 10));
+      if (cycle - last_progress > 1000) begin
+        fail("no progress under backpressure");
+        finish_run();
+      end
+    end
+    tex_ready_pct = 100;
+    u_l2.ready_pct = 100;
+    drain();
+
+    // A burst of misses in one bank gives one request per cycle
+    gap_pct = 0;
+    u_l2.delay_min = 10;
+    u_l2.delay_max = 30;
+    u_l2.log.delete();
+    for (int n = 0; n < 24; n++) begin
+      lines[3] = line_address(3, n % 16, base + 100 + n / 16);
+      void'(offer_lines(4'b1000, lines));
+    end
+    drain();
+    if (u_l2.log.size() != 24) begin
+      fail($sformatf("miss burst made %0d L2 requests, expected 24", u_l2.log.size()));
+    end else begin
+      previous = u_l2.log[0].cycle;
+      for (int n = 1; n < 24; n++) begin
+        if (u_l2.log[n].cycle != previous + 1)
+          fail($sformatf("miss burst: request %0d came %0d cycles after the one requests_before", n, u_l2.log[n].cycle - previous));
+        previous = u_l2.log[n].cycle;
+      end
+    end
+
+    finish_test();
+  endtask
+
+  // INVALIDATE
+  task automatic run_invalidate();
+    longint      resident;
+    longint      window;
+    int unsigned requests_before;
+    int unsigned counts[logic [39:0]];
+    bit          done;
+    resident = 64'h5000;
+    window = 64'h5100;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 20;
+    offer_sweep(resident, 1);
+    drain();
+
+    // Writing 0 starts nothing
+    requests_before = u_l2.requests;
+    u_ring.write(CTRL, ENABLE);
+    ring_expect(CTRL, ENABLE, "CTRL after writing INVALIDATE 0");
+    offer_sweep(resident, 1);
+    drain();
+    if (u_l2.requests != requests_before)
+      fail($sformatf("%0d L2 requests for resident lines after INVALIDATE was written 0", u_l2.requests - requests_before));
+
+    // Slow misses in flight when the invalidate is written
+    u_l2.delay_min = 60;
+    u_l2.delay_max = 150;
+    offer_random(40, resident, 2, 16, 100, 2);
+    while (offered.size() > 0)
+      @(posedge clk);
+
+    // Window quads use other lines, so their data may come from either epoch
+    epoch_last = epoch_first + 1;
+    u_l2.forget_lines();
+    u_l2.track_lines = 0;
+    done = 0;
+    fork
+      begin
+        ring_pulse(INVALIDATE, ENABLE, "INVALIDATE");
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          offer_random(1, window, 1, 16, 100, 2);
+          idle($urandom_range(4, 1));
+        end
+      end
+    join
+    // The epoch changes well after the last window quad, so that every request made before it carries the old epoch
+    while (offered.size() > 0)
+      @(posedge clk);
+    idle(50);
+    u_l2.forget_lines();
+    u_l2.track_lines = 1;
+    u_l2.epoch = u_l2.epoch + 1;
+    epoch_first = u_l2.epoch;
+    epoch_last = u_l2.epoch;
+
+    // Every resident line is fetched again with the new data
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 16; s++)
+        for (int k = 0; k < 2; k++)
+          counts[line_address(b, s, resident + k)] = u_l2.count_for(line_address(b, s, resident + k));
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 40;
+    offer_sweep(resident, 2);
+    offer_random(60, resident, 2, 16, 100, 2);
+    drain();
+    foreach (counts[addr])
+      if (u_l2.count_for(addr) == counts[addr])
+        fail($sformatf("line %h was not requested again after the invalidate", addr));
+
+    // Invalidate while idle
+    u_l2.forget_lines();
+    ring_pulse(INVALIDATE, ENABLE, "INVALIDATE");
+    u_l2.epoch = u_l2.epoch + 1;
+    epoch_first = u_l2.epoch;
+    epoch_last = u_l2.epoch;
+    requests_before = u_l2.requests;
+    offer_sweep(resident, 1);
+    drain();
+    if (u_l2.requests - requests_before != 64)
+      fail($sformatf("%0d L2 requests for 64 lines after an idle invalidate", u_l2.requests - requests_before));
+
+    finish_test();
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    longint      base;
+    logic [39:0] lines[4];
+    int unsigned first;
+    int unsigned requests_before;
+    bit          polling;
+    bit          saw_not_ready;
+    logic [15:0] value;
+    base = 64'h6000;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 20;
+    offer_sweep(base, 1);
+    drain();
+    check_counters("before the core reset");
+
+    // Hits held at the texel port, and every way of every set pinned behind slow fills
+    tex_ready_pct = 0;
+    offer_random(4, base, 1, 16, 100, 2);
+    u_l2.delay_min = 150;
+    u_l2.delay_max = 300;
+    first = next_id + offered.size();
+    offer_sweep(base + 16, 4);
+    offer_random(20, base, 1, 16, 100, 2);
+    while (next_id < first + 64)
+      @(posedge clk);
+    idle(10);
+
+    // Core reset alone, with the ring polling
+    polling = 1;
+    saw_not_ready = 0;
+    fork
+      begin
+        while (polling) begin
+          u_ring.read(STATUS, value);
+          if (value == 16'h0000)
+            saw_not_ready = 1;
+          else if (value != 16'h0001)
+            fail($sformatf("STATUS reads %h", value));
+          ring_expect(CTRL, ENABLE, "CTRL during the core reset");
+        end
+      end
+      begin
+        idle(20);
+        fork
+          core_reset(60);
+          begin
+            idle(30);
+            u_l2.inject_fill(8'h45, {16{32'hDEAD_BEEF}});
+          end
+        join
+        tex_ready_pct = 100;
+        u_l2.delay_min = 4;
+        u_l2.delay_max = 30;
+        idle(200);
+        polling = 0;
+      end
+    join
+    if (!saw_not_ready)
+      fail("STATUS never read 0 during a 60-cycle core reset");
+    if (first_accept_edge != 4)
+      fail($sformatf("request held across the reset was accepted at edge %0d after release, expected 4", first_accept_edge));
+    ring_expect(STATUS, 16'h0001, "STATUS after the core reset");
+    ring_expect(HIT_LO, 0, "HIT_LO after the core reset");
+    ring_expect(HIT_HI, 0, "HIT_HI after the core reset");
+    ring_expect(MISS_LO, 0, "MISS_LO after the core reset");
+    ring_expect(MISS_HI, 0, "MISS_HI after the core reset");
+    drain();
+
+    // Four new lines in every set, which needs every count clear
+    offer_sweep(base + 32, 4);
+    drain(6000);
+
+    // Spurious fills for resident lines are dropped
+    for (int b = 0; b < 4; b++) begin
+      logic [39:0] addr;
+      bit          found;
+      found = 0;
+      foreach (u_l2.holder_of[held])
+        if (!found && held[1:0] == 2'(b)) begin
+          addr = held;
+          found = 1;
+        end
+      if (!found) begin
+        fail($sformatf("no resident line on record in bank %0d", b));
+        continue;
+      end
+      u_l2.inject_fill(u_l2.holder_of[addr], ~line_data(addr, u_l2.epoch));
+      idle(3);
+      requests_before = u_l2.requests;
+      lines[b] = addr;
+      void'(offer_lines(4'(1 << b), lines));
+      drain();
+      if (u_l2.requests != requests_before)
+        fail($sformatf("resident line %h missed after a spurious fill", addr));
+    end
+    u_l2.inject_fill(8'hFF, '0);
+    offer_random(40, base + 32, 4, 16, 100, 2);
+
+    finish_test();
+  endtask
+
+  // RING RESET
+  task automatic run_ring_reset();
+    longint      base;
+    int unsigned requests_before;
+    int unsigned accepted;
+    base = 64'h7000;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    offer_sweep(base, 2);
+    drain();
+
+    // Ring reset alone in all-hit traffic
+    requests_before = u_l2.requests;
+    offer_random(700, base, 2, 16, 100, 2);
+    idle(50);
+    ring_expect(CTRL, ENABLE, "CTRL before the ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (3) @(posedge ring_clk);
+    u_ring.send_dropped(CTRL);
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_expect(CTRL, ENABLE, "first access after the ring reset");
+    ring_expect(STATUS, 16'h0001, "STATUS after the ring reset");
+    drain();
+    if (u_l2.requests != requests_before)
+      fail($sformatf("%0d L2 requests for resident lines around the ring reset", u_l2.requests - requests_before));
+
+    // A ring reset sets ENABLE again
+    offer_random(300, base, 2, 16, 100, 2);
+    idle(30);
+    disable_requests();
+    idle(100);
+    accepted = next_id;
+    enable_off = 0;
+    ring_reset(6);
+    repeat (200) begin
+      if (next_id != accepted)
+        break;
+      @(posedge clk);
+    end
+    if (next_id == accepted)
+      fail("requests not accepted again after a ring reset");
+    ring_expect(CTRL, ENABLE, "CTRL after a ring reset with ENABLE clear");
+    drain();
+
+    // A ring reset clears a SNAPSHOT request
+    u_ring.write(CTRL, ENABLE | SNAPSHOT);
+    ring_reset(6);
+    ring_expect(CTRL, ENABLE, "CTRL after a ring reset during SNAPSHOT");
+    if (u_l2.requests != requests_before)
+      fail($sformatf("%0d L2 requests for resident lines after the ring resets", u_l2.requests - requests_before));
+
+    finish_test();
+  endtask
+
+  // RING REGISTERS
+  task automatic run_ring_regs();
+    longint      base;
+    logic [15:0] value;
+    int unsigned accepted;
+    logic [6:0]  unlisted[7];
+    base = 64'h8000;
+    unlisted = '{7'h06, 7'h07, 7'h08, 7'h10, 7'h3F, 7'h40, 7'h7F};
+
+    // Reset values
+    ring_expect(CTRL, ENABLE, "CTRL reset value");
+    ring_expect(STATUS, 16'h0001, "STATUS with the core running");
+    for (int r = 2; r <= 5; r++)
+      ring_expect(7'(r), 0, "counter register reset value");
+
+    // Unlisted addresses, unlisted bits and read-only registers
+    foreach (unlisted[i]) begin
+      u_ring.write(unlisted[i], 16'hFFFF);
+      ring_expect(unlisted[i], 0, "unlisted register");
+    end
+    u_ring.write(CTRL, 16'hFFF9);
+    ring_expect(CTRL, ENABLE, "CTRL after writing unlisted bits");
+    u_ring.write(STATUS, 16'hFFFE);
+    ring_expect(STATUS, 16'h0001, "STATUS after a write");
+    for (int r = 2; r <= 5; r++) begin
+      u_ring.write(7'(r), 16'hFFFF);
+      ring_expect(7'(r), 0, "counter register after a write");
+    end
+
+    // Packets for later nodes, and responses, pass through
+    u_ring.access(0, 0, 1, CTRL, 16'h1234, value);
+    if (value !== 16'h1234)
+      fail($sformatf("forwarded read data changed to %h", value));
+    u_ring.access(0, 1, 5, CTRL, 16'h0000, value);
+    u_ring.access(0, 1, 127, CTRL, 16'h0000, value);
+    u_ring.access(1, 1, 0, CTRL, 16'h0000, value);
+    u_ring.access(1, 0, 0, STATUS, 16'hBEEF, value);
+    if (value !== 16'hBEEF)
+      fail($sformatf("response data changed to %h", value));
+    u_ring.access(1, 1, 3, CTRL, 16'h0000, value);
+    ring_expect(CTRL, ENABLE, "CTRL after packets for other nodes");
+
+    // Counters against the bench
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 40;
+    offer_random(150, base, 3, 16, 80, 2);
+    drain();
+    check_counters("after the first traffic");
+    offer_random(100, base, 4, 16, 80, 2);
+    drain();
+    check_counters("after the second traffic");
+
+    // ENABLE cleared in traffic
+    u_l2.delay_min = 30;
+    u_l2.delay_max = 80;
+    offer_random(300, base + 16, 3, 16, 100, 2);
+    idle(40);
+    disable_requests();
+    ring_expect(CTRL, 16'h0000, "CTRL with ENABLE clear");
+    repeat (2000) begin
+      if (in_flight.size() == 0)
+        break;
+      @(posedge clk);
+    end
+    if (in_flight.size() != 0)
+      fail($sformatf("%0d quads did not leave after ENABLE was cleared", in_flight.size()));
+    accepted = next_id;
+    idle(100);
+    if (next_id != accepted || offered.size() == 0)
+      fail("requests accepted, or none left waiting, while ENABLE was clear");
+    enable_requests();
+    drain();
+
+    finish_test();
+  endtask
+
+  // FILLS AGAINST READS, SLOT ORDER, SLOT VIOLATIONS
+  function automatic logic [39:0] hot_line(int bank);
+    return line_address(bank, $urandom_range(7), 64'h9000);
+  endfunction
+
+  task automatic run_fill_read();
+    logic [39:0] lines[4];
+    logic [39:0] fresh;
+    int          order[4];
+    quad_t       q;
+    logic [39:0] late[$];
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 10;
+    offer_sweep(64'h9000, 1, 8);
+    drain();
+
+    // A fill lands while the head streams reads of the same bank
+    for (int d = 0; d < 16; d++) begin
+      tex_ready_pct = 0;
+      u_l2.hold = 1;
+      u_l2.delay_min = 0;
+      u_l2.delay_max = 0;
+      for (int n = 0; n < 12; n++) begin
+        for (int b = 0; b < 4; b++)
+          lines[b] = hot_line(b);
+        void'(offer_lines(4'hF, lines, 2));
+      end
+      fresh = line_address(d % 4, 8 + d % 8, 64'h9100 + d);
+      lines[d % 4] = fresh;
+      void'(offer_lines(4'hF, lines, 2));
+      for (int n = 0; n < 4; n++) begin
+        for (int b = 0; b < 4; b++)
+          lines[b] = hot_line(b);
+        void'(offer_lines(4'hF, lines, 2));
+      end
+      repeat (500) begin
+        if (offered.size() == 0 && u_l2.outstanding.size() == 1)
+          break;
+        @(posedge clk);
+      end
+      idle(2);
+      tex_ready_pct = 100;
+      idle(d);
+      u_l2.hold = 0;
+      drain();
+    end
+
+    // Out-of-order fills
+    u_l2.delay_min = 1;
+    u_l2.delay_max = 80;
+    offer_random(200, 64'h9200, 3, 16, 85, 3);
+    void'(offer_lines(4'h0, lines));
+    drain();
+
+    // Every slot order
+    for (int round = 0; round < 2; round++)
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+          for (int c = 0; c < 4; c++)
+            if (a != b && a != c && b != c) begin
+              order = '{a, b, c, 6 - a - b - c};
+              for (int k = 0; k < 4; k++)
+                lines[k] = (round == 0) ? hot_line(k) : line_address(k, $urandom_range(15), 64'h9300 + a);
+              void'(offer(texel_quad::make(4'hF, lines, 3, order)));
+            end
+    drain();
+
+    // Two valid lines in one bank
+    violation_expected = 1;
+    q = texel_quad::make(4'h0, lines, 0, order);
+    q.line_valid = 4'b1011;
+    q.line_addr[0 +: 40] = hot_line(0);
+    q.line_addr[40 +: 40] = line_address(1, 2, 64'h9400);
+    q.line_addr[120 +: 40] = line_address(1, 2, 64'h9401);
+    late.push_back(line_address(1, 2, 64'h9401));
+    for (int t = 0; t < 16; t++)
+      q.texel_slot[2*t +: 2] = 2'($urandom);
+    void'(offer(q));
+
+    q.line_valid = 4'b1111;
+    for (int s = 0; s < 4; s++) begin
+      q.line_addr[40*s +: 40] = line_address(2, 5, 64'h9410 + s);
+      if (s > 0)
+        late.push_back(line_address(2, 5, 64'h9410 + s));
+    end
+    void'(offer(q));
+
+    q.line_valid = 4'b1101;
+    q.line_addr[0 +: 40] = hot_line(1);
+    q.line_addr[80 +: 40] = hot_line(3);
+    q.line_addr[120 +: 40] = line_address(3, 11, 64'h9420);
+    late.push_back(line_address(3, 11, 64'h9420));
+    void'(offer(q));
+    drain();
+    violation_expected = 0;
+    foreach (late[i])
+      if (u_l2.count_for(late[i]) != 0)
+        fail($sformatf("line %h of a higher slot in a shared bank was requested", late[i]));
+
+    // Later quads are unaffected and fetch those lines normally
+    foreach (late[i]) begin
+      for (int b = 0; b < 4; b++)
+        lines[b] = hot_line(b);
+      lines[late[i][1:0]] = late[i];
+      void'(offer_lines(4'hF, lines, 2));
+    end
+    drain();
+    foreach (late[i])
+      if (u_l2.count_for(late[i]) != 1)
+        fail($sformatf("line %h requested %0d times, expected once", late[i], u_l2.count_for(late[i])));
+
+    finish_test();
+  endtask
+
+  initial begin
+    int unsigned seed;
+    void'($value$plusargs("test=%s", test));
+    seed = 0;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("texel_cache_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    power_on();
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "conflicts":    run_conflicts();
+      "backpressure": run_backpressure();
+      "invalidate":   run_invalidate();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "ring_regs":    run_ring_regs();
+      "fill_read":    run_fill_read();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
