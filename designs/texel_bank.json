@@ -53,7 +53,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_regs",
+      "+test=fill_read"
     ]
   },
   "spec": "doc/interface.rst",

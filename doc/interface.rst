@@ -144,7 +144,7 @@ L2 request port (north)
      - out
      - line ID, returned with the fill
 
-A line ID is ``{bank, set, way}``, with the bank in bits [7:6]. A miss takes the lowest-numbered way of its set whose reference count is zero. Exactly one L2 request is made for each allocation of a line. A line that is valid, pending or not, is never requested again until it has been invalidated or replaced. At most one request is outstanding for each line ID.
+Each bank holds 48 lines, in 16 sets of 3 ways (TAG_ENTRIES = 48). A line ID is ``{bank, set, way}``, with the bank in bits [7:6], the set in bits [5:2] and the way (0 to 2) in bits [1:0]. A miss takes the lowest-numbered way of its set whose reference count is zero. Exactly one L2 request is made for each allocation of a line. A line that is valid, pending or not, is never requested again until it has been invalidated or replaced. At most one request is outstanding for each line ID.
 
 Requests from one bank leave in the order of that bank's lookups. The four banks are served round-robin, so the order between banks is free. With ``l2req_ready`` high, a burst of misses in one bank gives one request in every cycle.
 
@@ -392,7 +392,7 @@ The bank ``texel_bank`` is placed four times, as ``u_bank0`` to ``u_bank3``. All
      - word of each texel, shared by the four banks
    * - ``pending[63:0]``
      - out
-     - pending bit of each line, from the line-state register
+     - pending bit of line ``{set, way}``, from the line-state register; bits of way 3 read 0
    * - ``texel[511:0]``
      - out
      - the bank texel register

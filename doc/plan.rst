@@ -12,7 +12,7 @@ Units
 Each bank contains:
 
 - a lookup queue of 5 entries, bypassed when empty
-- the tag array in flops (16 sets of 4 ways, a 34-bit tag, valid, pending and a 7-bit reference count per line)
+- the tag array in flops (16 sets of 3 ways, a 34-bit tag, valid, pending and a 7-bit reference count per line)
 - the lookup and allocate stage, which finishes in one cycle
 - a miss queue of 8 entries, pushed to the top under credits
 - a result register, pushed to the top once per lookup under credits
@@ -22,7 +22,7 @@ Each bank contains:
 
 The top contains the request stage, four result queues, the miss landing buffers and round-robin miss arbiter with the L2 request register, the fill register and distributor, the reorder FIFO (four ``texel_fifo_ram``, one ``fakeregfile_64x64`` each) with its head and read control, the output crossbar and its 5-entry output queue, the hit and miss counters, and the ring node with its crossings.
 
-TAG_ENTRIES sets the tag array size. We plan 64 and accept 48 to 64, chosen from the first synthesis. Throughput is one quad per cycle at either size.
+TAG_ENTRIES sets the tag array size, 16 sets of TAG_ENTRIES / 16 ways. The plan allowed 48 to 64, to be chosen from the first synthesis. The first synthesis of the bank gave 34,442 cells at 64 entries and 30,674 at 48, against the estimate of 26,000, so we use 48 (3 ways). Throughput is one quad per cycle at either size.
 
 Pipeline
 ========
@@ -142,8 +142,8 @@ Sizes
      - estimate
      - main contents
    * - texel_bank
-     - 26,000 cells, about 4,600 flops
-     - tags 2,752 flops (64 x 43), fill and texel registers 1,030, queues and pipeline 800
+     - 26,000 cells, about 3,900 flops at 48 entries
+     - tags 2,064 flops (48 x 43), fill and texel registers 1,030, queues and pipeline 800
    * - texel_cache, own logic
      - 12,000 cells, about 4,500 flops
      - output queue 2,880 (5 x 576), request, head and fill registers 1,100
@@ -205,7 +205,7 @@ Power
 Scan
 ====
 
-Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has about 4,600 flops, so it has 11 chains, counted again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 11 chains of its own core-clock flops and one of its ring-clock flops, 56 in all.
+Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has 11 chains, sized for the 4,600 flops of a 64-entry bank, so at 48 entries (about 3,900 flops) each chain holds about 355. The count is taken again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 11 chains of its own core-clock flops and one of its ring-clock flops, 56 in all.
 
 Timing, Vt and hold
 ===================

@@ -1,6 +1,6 @@
 // One of the four banks of the texel cache.
 module texel_bank #(
-  parameter int TAG_ENTRIES = 64,
+  parameter int TAG_ENTRIES = 48,
   parameter int MISS_CREDITS = 4
 ) (
   input  logic         clk,
