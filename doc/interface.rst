@@ -30,10 +30,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[55:0]``
+   * - ``scan_in[56:0]``
      - in
      - scan chain inputs
-   * - ``scan_out[55:0]``
+   * - ``scan_out[56:0]``
      - out
      - scan chain outputs
 
@@ -51,7 +51,7 @@ The first cycle after a domain's internal reset ends is an ordinary cycle. ``req
 
 We rely on the L2 crossbar port of this cache being reset by the same ``rst_n``, so that no fill requested before a core reset arrives after it. A fill for a line that is not pending is dropped in any case.
 
-Scan ports are held at ``scan_en`` = 0 in functional mode. ``scan_out`` is driven low until scan chains are stitched. Chains 0 to 43 are those of the banks (bank ``b``, chain ``i`` on port ``11*b + i``), chains 44 to 54 hold the top's core-clock flops and chain 55 holds its ring-clock flops.
+Scan ports are held at ``scan_en`` = 0 in functional mode. ``scan_out`` is driven low until scan chains are stitched. Chains 0 to 43 are those of the banks (bank ``b``, chain ``i`` on port ``11*b + i``), chains 44 to 55 hold the top's core-clock flops and chain 56 holds its ring-clock flops.
 
 Request port (west)
 ===================

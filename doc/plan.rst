@@ -205,7 +205,7 @@ Power
 Scan
 ====
 
-Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has 11 chains, sized for the 4,600 flops of a 64-entry bank, so at 48 entries (about 3,900 flops) each chain holds about 355. The count is taken again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 11 chains of its own core-clock flops and one of its ring-clock flops, 56 in all.
+Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has 11 chains, sized for the 4,600 flops of a 64-entry bank, so at 48 entries (about 3,900 flops) each chain holds about 355. The count is taken again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 12 chains of its own core-clock flops and one of its ring-clock flops, 57 in all. The top's first synthesis gave about 5,400 core-clock flops, which 11 chains would have held at 491 each, over the planned 450.
 
 Timing, Vt and hold
 ===================

@@ -5,8 +5,8 @@ module texel_cache (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         scan_en,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out,
+  input  logic [56:0]  scan_in,
+  output logic [56:0]  scan_out,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -39,6 +39,7 @@ module texel_cache (
   // RESETS
   logic reset_sync_n;       // to the banks, which add their own distribution register
   logic core_rst_n;
+  logic port_open;          // low from the first edge of a core reset
   logic ring_reset_sync_n;
   logic ring_reset_n;
 
@@ -94,7 +95,8 @@ module texel_cache (
 
   // TEXELS
   logic [3:0][511:0] bank_texel;
-  logic [15:0]       strip_select;
+  logic [15:0]       north_select;
+  logic [15:0]       south_select;
   logic [511:0]      north_texel;
   logic [511:0]      south_texel;
 
@@ -133,6 +135,12 @@ module texel_cache (
     core_rst_n <= reset_sync_n;
   end
 
+  // A separate register masks the valid outputs, so that the wide reset net stays off the port paths.
+  // It is low whenever core_rst_n is, and for one more cycle after release, when the queues are empty anyway.
+  always_ff @(posedge clk) begin
+    port_open <= reset_sync_n && core_rst_n;
+  end
+
   texel_sync u_ring_reset_sync (
     .clk (ring_clk),
     .d   (ring_rst_n),
@@ -144,8 +152,8 @@ module texel_cache (
   end
 
   // SCAN
-  // The flow stitches the top's own chains onto scan ports 44 to 55.
-  assign scan_out[55:44] = '0;
+  // The flow stitches the top's own chains onto scan ports 44 to 56.
+  assign scan_out[56:44] = '0;
 
   // REQUEST STAGE
   texel_cache_request u_request (
@@ -379,14 +387,14 @@ module texel_cache (
 
   // CROSSBAR STRIPS
   texel_cache_merge u_merge_north (
-    .select (strip_select),
+    .select (north_select),
     .first  (bank_texel[0]),
     .second (bank_texel[1]),
     .merged (north_texel)
   );
 
   texel_cache_merge u_merge_south (
-    .select (strip_select),
+    .select (south_select),
     .first  (bank_texel[2]),
     .second (bank_texel[3]),
     .merged (south_texel)
@@ -396,12 +404,14 @@ module texel_cache (
   texel_cache_output u_output (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_open      (port_open),
     .scan_en        (scan_en),
     .issue          (issue),
     .issue_bank     (issue_bank),
     .issue_zero     (issue_zero),
     .issue_sideband (issue_sideband),
-    .strip_select   (strip_select),
+    .north_select   (north_select),
+    .south_select   (south_select),
     .north_texel    (north_texel),
     .south_texel    (south_texel),
     .tex_valid      (tex_valid),
@@ -415,6 +425,7 @@ module texel_cache (
   texel_cache_miss_arbiter u_miss_arbiter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_open      (port_open),
     .scan_en       (scan_en),
     .miss_valid    (miss_valid),
     .miss_tag      (miss_tag),

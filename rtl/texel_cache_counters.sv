@@ -14,6 +14,8 @@ module texel_cache_counters (
   logic [31:0] miss_count;
   logic [2:0]  hits;
   logic [2:0]  misses;
+  logic [2:0]  hit_increment;
+  logic [2:0]  miss_increment;
 
   // RESULTS OF ONE QUAD
   always_comb begin
@@ -26,13 +28,18 @@ module texel_cache_counters (
   end
 
   // COUNTERS
+  // The sums are registered first and added a cycle later, to keep the result queues off the adders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hit_increment <= '0;
+      miss_increment <= '0;
       hit_count <= '0;
       miss_count <= '0;
-    end else if (result_write) begin
-      hit_count <= hit_count + 32'(hits);
-      miss_count <= miss_count + 32'(misses);
+    end else begin
+      hit_increment <= result_write ? hits : 3'd0;
+      miss_increment <= result_write ? misses : 3'd0;
+      hit_count <= hit_count + 32'(hit_increment);
+      miss_count <= miss_count + 32'(miss_increment);
     end
   end
 

@@ -2,6 +2,7 @@
 module texel_cache_miss_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_open,
   input  logic             scan_en,
 
   input  logic [3:0]       miss_valid,
@@ -51,7 +52,7 @@ module texel_cache_miss_arbiter (
   // ROUND-ROBIN ARBITER
   // Search from the bank after the last one served.
   // Masked by the reset so that no transfer completes at the edge that clears the register
-  assign l2req_valid = request_valid && rst_n;
+  assign l2req_valid = request_valid && port_open;
   assign load = !request_valid || l2req_ready;
   assign any_waiting = waiting != 4'd0;
 

@@ -2,6 +2,7 @@
 module texel_cache_output (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_open,
   input  logic              scan_en,
 
   input  logic              issue,
@@ -9,7 +10,8 @@ module texel_cache_output (
   input  logic [15:0]       issue_zero,
   input  logic [63:0]       issue_sideband,
 
-  output logic [15:0]       strip_select,
+  output logic [15:0]       north_select,
+  output logic [15:0]       south_select,
   input  logic [15:0][31:0] north_texel,
   input  logic [15:0][31:0] south_texel,
 
@@ -31,6 +33,9 @@ module texel_cache_output (
   logic [STAGES-1:0][63:0]       align_sideband;
 
   logic [31:0]       arriving_bank;
+  logic [15:0]       strip_select;
+  logic              north_clk;
+  logic              south_clk;
   logic [15:0]       east_select;
   logic [15:0][31:0] merged;
   logic [511:0]      arriving_data;
@@ -103,9 +108,41 @@ module texel_cache_output (
   always_comb begin
     arriving_bank = align_bank[STAGES-1];
     for (int t = 0; t < 16; t++) begin
-      strip_select[t] = arriving_bank[2*t];
       east_select[t] = arriving_bank[2*t+1];
     end
+  end
+
+  // STRIP SELECT COPIES
+  // Each strip gets its own copy of the stage-two select, behind its own gate so that synthesis keeps both,
+  // because one register in the east column cannot reach both strips and return within the cycle.
+  texel_clock_gate u_north_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (align_valid[STAGES-2]),
+    .scan_en   (scan_en),
+    .gated_clk (north_clk)
+  );
+
+  texel_clock_gate u_south_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (align_valid[STAGES-2]),
+    .scan_en   (scan_en),
+    .gated_clk (south_clk)
+  );
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      strip_select[t] = align_bank[STAGES-2][t][0];
+    end
+  end
+
+  always_ff @(posedge north_clk) begin
+    north_select <= strip_select;
+  end
+
+  always_ff @(posedge south_clk) begin
+    south_select <= strip_select;
   end
 
   texel_cache_merge u_merge_east (
@@ -126,9 +163,10 @@ module texel_cache_output (
   // OUTPUT QUEUE
   // The texel register is the head of the queue, and the entries behind it refill it in order.
   assign arrive = align_valid[STAGES-1];
-  // Masked by the reset so that no transfer completes at the edge that clears the queue
-  assign tex_valid = head_valid && rst_n;
-  assign texel_taken = tex_valid && tex_ready;
+  // Masked at the port by the reset so that no transfer completes at the edge that clears the queue.
+  // The queue itself runs on the unmasked valid, to keep the wide reset net off the select path.
+  assign tex_valid = head_valid && port_open;
+  assign texel_taken = head_valid && tex_ready;
   assign bypass = arrive && (!head_valid || (texel_taken && count == 3'd0));
   assign refill = texel_taken && count != 3'd0;
   assign store = arrive && !bypass;
