@@ -1,0 +1,23 @@
+# Texel cache build, test and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 6
+
+include flow/flow.mk
+include flow/texel_cache.mk
+include model/model.mk
+-include scripts/checks.mk
+
+.PHONY: help ci bench-signoff early-signoff
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make model     Murphi models (outside CI)"
+	@echo "make signoff   both levels from a clean checkout to GDS, then signoff"
+
+# CHECKS ON EVERY LANDING
+ci:
+	bash scripts/ci_checks.sh

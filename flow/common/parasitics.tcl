@@ -1,0 +1,5 @@
+# WIRE ESTIMATES
+source $platform_dir/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5, which has 19.
+set_wire_rc -clock -layer M5

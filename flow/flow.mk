@@ -1,0 +1,91 @@
+# BANK FLOW
+BUILD   ?= build
+THREADS ?= 6
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BANK_DIR     := $(BUILD)/texel_bank
+BANK_LIB     := $(BANK_DIR)/lib
+BANK_LOGS    := $(BANK_DIR)/logs
+BANK_RTL     := $(sort $(wildcard rtl/texel_bank*.sv)) rtl/texel_data_ram.sv rtl/texel_clock_gate.sv
+BANK_SDC     := constraints/texel_bank.func.sdc
+COMMON_TCL   := flow/common/platform.tcl flow/common/setup.tcl flow/common/lef.tcl \
+                flow/common/parasitics.tcl flow/common/checks.tcl flow/common/strict_sdc.tcl \
+                flow/common/scan_enable.tcl flow/texel_bank/setup.tcl flow/texel_bank/timing.tcl
+
+BANK_ENV := FLOW_DIR=flow BUILD_DIR=$(BANK_DIR) LIB_DIR=$(BANK_LIB) SDC_FILE=$(BANK_SDC)
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-gpl bank-place bank-cts bank-ci bank-check bank-early FORCE
+
+bank-synth:     $(BANK_DIR)/synth.v
+bank-floorplan: $(BANK_DIR)/floorplan.odb
+bank-pdn:       $(BANK_DIR)/pdn.odb
+bank-scan:      $(BANK_DIR)/scan.odb
+bank-gpl:       $(BANK_DIR)/global_place.odb
+bank-place:     $(BANK_DIR)/place.odb
+bank-cts:       $(BANK_DIR)/cts.odb
+
+# CI stops after global placement and holds that database to the floorplan and scan rules.
+bank-ci: $(BANK_DIR)/global_place.odb
+	$(BANK_ENV) CHECK_DB=$(BANK_DIR)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BANK_LOGS)/check_gpl.log 2>&1 \
+	    || { tail -40 $(BANK_LOGS)/check_gpl.log; exit 1; }
+	tail -3 $(BANK_LOGS)/check_gpl.log
+	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/global_place.odb
+
+bank-check: $(BANK_DIR)/place.odb
+	$(BANK_ENV) CHECK_DB=$(BANK_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BANK_LOGS)/check_place.log 2>&1 \
+	    || { tail -40 $(BANK_LOGS)/check_place.log; exit 1; }
+	tail -3 $(BANK_LOGS)/check_place.log
+
+bank-early: $(BANK_DIR)/place.odb
+	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb
+
+# RUN-TIME LIBERTY
+$(BANK_LIB)/.unpacked:
+	mkdir -p $(BANK_LIB) $(BANK_LOGS)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_{SS,FF,TT}_nldm_2*.lib.gz; do \
+	    gunzip -c $$lib > $(BANK_LIB)/$$(basename $$lib .gz); \
+	done
+	cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_{SS,FF,TT}_nldm_220123.lib $(BANK_LIB)/
+	touch $@
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the md5 of its scripts and of the previous stage's .inputs. It is
+# rewritten only when that content changes, so a stage reruns on a changed input, never on a touched one.
+define write_if_changed
+	@mkdir -p $(BANK_DIR) $(BANK_LOGS)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BANK_DIR)/synth.inputs: $(BANK_RTL) flow/texel_bank/synth.tcl flow/common/platform.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/floorplan.inputs: $(BANK_DIR)/synth.inputs flow/texel_bank/floorplan.tcl $(COMMON_TCL) FORCE
+	$(write_if_changed)
+$(BANK_DIR)/pdn.inputs: $(BANK_DIR)/floorplan.inputs flow/texel_bank/pdn.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/scan.inputs: $(BANK_DIR)/pdn.inputs flow/texel_bank/scan.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/global_place.inputs: $(BANK_DIR)/scan.inputs flow/texel_bank/global_place.tcl flow/texel_bank/stitch.tcl $(BANK_SDC) FORCE
+	$(write_if_changed)
+$(BANK_DIR)/place.inputs: $(BANK_DIR)/global_place.inputs flow/texel_bank/place.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/cts.inputs: $(BANK_DIR)/place.inputs flow/texel_bank/cts.tcl FORCE
+	$(write_if_changed)
+
+# STAGES
+$(BANK_DIR)/synth.v: $(BANK_DIR)/synth.inputs $(BANK_LIB)/.unpacked
+	$(BANK_ENV) RTL_FILES="$(BANK_RTL)" yosys -c flow/texel_bank/synth.tcl > $(BANK_LOGS)/synth.log 2>&1 \
+	    || { tail -30 $(BANK_LOGS)/synth.log; exit 1; }
+	grep -A1 "Chip area" $(BANK_DIR)/synth_stat.txt
+
+$(BANK_DIR)/floorplan.odb:    $(BANK_DIR)/synth.v
+$(BANK_DIR)/pdn.odb:          $(BANK_DIR)/floorplan.odb
+$(BANK_DIR)/scan.odb:         $(BANK_DIR)/pdn.odb
+$(BANK_DIR)/global_place.odb: $(BANK_DIR)/scan.odb
+$(BANK_DIR)/place.odb:        $(BANK_DIR)/global_place.odb
+$(BANK_DIR)/cts.odb:          $(BANK_DIR)/place.odb
+
+$(BANK_DIR)/%.odb: $(BANK_DIR)/%.inputs $(BANK_LIB)/.unpacked
+	$(BANK_ENV) /usr/bin/time -f "$* %e s" $(OPENROAD) flow/texel_bank/$*.tcl > $(BANK_LOGS)/$*.log 2>&1 \
+	    || { tail -30 $(BANK_LOGS)/$*.log; exit 1; }

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/strict_sdc.tcl
+
+if {[llength $flow_corners] != 1} {
+    error "bank views are written one corner a session, got: $flow_corners"
+}
+set corner [lindex $flow_corners 0]
+set view_dir $::env(BANK_VIEW_DIR)
+file mkdir $view_dir
+
+read_db $::env(BANK_DB)
+source $::env(FLOW_DIR)/common/parasitics.tcl
+
+# CONSTRAINTS
+# write_timing_model adds the port driver into every arc (about 25 ps on ASAP7), which the top
+# would then count twice. The bank's SDC is therefore read without its set_driving_cell.
+set view_sdc $view_dir/texel_bank.views.sdc
+set source [open $::env(BANK_SDC)]
+set target [open $view_sdc w]
+set dropped 0
+foreach line [split [read $source] \n] {
+    if {[string match set_driving_cell* [string trim $line]]} {
+        incr dropped
+        continue
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {$dropped != 1} {
+    error "expected one set_driving_cell in $::env(BANK_SDC), found $dropped"
+}
+
+# A database after the tree is timed with its clock propagated.
+set block [ord::get_db_block]
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
+}
+set ::clock_tree_built [expr {$clock_buffers > 0}]
+read_strict_sdc $view_sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# VIEWS
+# The bank's netlist has one port a bit, with escaped names (fill_data\[0\]), which the top's
+# netlist can't bind to its buses. The LEF pins are renamed to plain bits, and the Liberty pins are
+# gathered into bus groups with one type each.
+set raw_lib $view_dir/texel_bank_$corner.raw.lib
+write_timing_model -library_name texel_bank_$corner $raw_lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/texel_bank.raw.lef
+    set source [open $view_dir/texel_bank.raw.lef]
+    set target [open $view_dir/texel_bank.lef w]
+    puts -nonewline $target [string map {\\\[ \[ \\\] \]} [read $source]]
+    close $source
+    close $target
+    file delete $view_dir/texel_bank.raw.lef
+}
+
+set source [open $raw_lib]
+set lines [split [read $source] \n]
+close $source
+set cell_lines {}
+set widths [dict create]
+set bus ""
+foreach line $lines {
+    if {[regexp {^(\s*)pin\("(\w+)\\\[(\d+)\\\]"\) \{$} $line -> indent name bit]} {
+        if {$name ne $bus} {
+            if {$bus ne ""} { lappend cell_lines "$indent\}" }
+            lappend cell_lines "${indent}bus(\"$name\") \{" "$indent  bus_type : ${name}_bus;"
+            set bus $name
+        }
+        if {![dict exists $widths $name] || $bit >= [dict get $widths $name]} {
+            dict set widths $name [expr {$bit + 1}]
+        }
+        lappend cell_lines "$indent  pin(\"$name\[$bit\]\") \{"
+        continue
+    }
+    if {$bus ne "" && [regexp {^(    pin\(|  \})} $line]} {
+        lappend cell_lines "    \}"
+        set bus ""
+    }
+    lappend cell_lines $line
+}
+set types {}
+dict for {name width} $widths {
+    lappend types "  type (${name}_bus) \{" "    base_type : array;" "    data_type : bit;" \
+        "    bit_width : $width;" "    bit_from : [expr {$width - 1}];" "    bit_to : 0;" "    downto : true;" "  \}"
+}
+set target [open $view_dir/texel_bank_$corner.lib w]
+foreach line $cell_lines {
+    if {[string match "  cell (*" $line]} {
+        puts $target [join $types \n]
+    }
+    puts $target $line
+}
+close $target
+file delete $raw_lib
+puts "views: [file tail $::env(BANK_DB)] at $corner, clock tree [expr {$::clock_tree_built ? {propagated} : {ideal}}], [expr {$routed ? {routed} : {placement}}] parasitics, [dict size $widths] buses"

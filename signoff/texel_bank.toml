@@ -1,0 +1,61 @@
+include = "signoff/texel_bank.limits.toml"
+design = "designs/texel_bank.json"
+
+[vars]
+build = "build/texel_bank"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/texel_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/texel_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis, and scan_out is tied low in the RTL until then"
+
+# Port budgets of the bank, from the split of each top-level path (constraints note, section Bank port budgets)
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "pending*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "texel*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
