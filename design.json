@@ -84,7 +84,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/texel_cache/setup.tcl",
+    "config": "flow/texel_cache.mk",
     "sdc": [
       "constraints/texel_cache.func.sdc"
     ]

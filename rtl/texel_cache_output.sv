@@ -33,6 +33,7 @@ module texel_cache_output (
   logic [STAGES-1:0][63:0]       align_sideband;
 
   logic [31:0]       arriving_bank;
+  logic [31:0]       staged_bank;
   logic [15:0]       strip_select;
   logic              north_clk;
   logic              south_clk;
@@ -132,8 +133,9 @@ module texel_cache_output (
   );
 
   always_comb begin
+    staged_bank = align_bank[STAGES-2];
     for (int t = 0; t < 16; t++) begin
-      strip_select[t] = align_bank[STAGES-2][t][0];
+      strip_select[t] = staged_bank[2*t];
     end
   end
 

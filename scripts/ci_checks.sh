@@ -26,6 +26,10 @@ step() {
 step bank_function signoff run signoff/texel_bank.toml --only ${BANK_GROUPS:-lock,design,bench}
 step top_function signoff run signoff/texel_cache.toml --only ${TOP_GROUPS:-lock,design,bench}
 
+# FOUR-STATE RESET, AND THE SAME CHECK SEEN TO FAIL ON A BROKEN COPY
+step reset_check make check-reset
+step reset_check_negative make check-reset-negative
+
 # REFERENCE MODEL
 step reference_model python3 -m pytest -q model
 

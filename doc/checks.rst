@@ -1,0 +1,160 @@
+=====================
+Texel cache checks
+=====================
+
+The cache has two clock domains whose resets act synchronously at every flop, scan chains of SDFHx1 flops at both levels, and four placements of one hardened bank. The sign-off command does not simulate reset from an unknown state, trace scan chains, time the banks inside the top, or measure the SLVT, hold-buffer and ECO rules. We cover those with four small scripts of our own. Each one fails when a tool, file or report line it needs is missing, and each was seen to fail once on a deliberately broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+   * - ``make check-reset``
+     - ``scripts/reset_check.sh``
+     - RTL
+   * - ``make check-scan-bank``, ``check-scan-top``
+     - ``scripts/scan_shift.sh``
+     - each level's database and chain list
+   * - ``make check-size-bank``, ``check-size-top``
+     - ``scripts/size_check.tcl``
+     - each level's database, and an ECO's start database
+   * - ``make check-flat-timing``
+     - ``scripts/flat_timing.sh``
+     - both levels' final netlists and SPEF, the top's SDC
+
+``make checks`` runs them all. The database of a level is its most advanced one in the build folder (``final``, ``route``, ``cts`` or ``place``), and ``CHECK_BANK_DB`` or ``CHECK_TOP_DB`` can name another. Each target named ``-negative`` repeats the failure on the broken input and passes only if the check fails.
+
+Four-state reset
+================
+
+The testbench (``scripts/reset_check_tb.sv``) runs the RTL of ``texel_cache`` in Icarus with every register at X. ``clk`` runs at 943 ps and ``ring_clk`` at 5 ns. The clock gate cell ``ICGx1_ASAP7_75t_L`` gets our own model (``scripts/clock_gate_model.v``), a latch that is open while the clock is low, followed by an AND. The run has three phases, each with random requests, an L2 model that answers in random order, random ``tex_ready`` and ``l2req_ready``, and ring packets:
+
+- both resets from power-up, held for 8 ring cycles
+- ``rst_n`` alone for 40 core cycles in traffic, with the ring running
+- ``ring_rst_n`` alone for 8 ring cycles in traffic, with the core running
+
+Both ready inputs stay low until 12 edges after the core reset ends, so that a register without its reset cannot be loaded by a handshake in the first cycle and hide its X. The control outputs are sampled at every rising edge of their own clock (``req_ready``, ``tex_valid`` and ``l2req_valid`` on ``clk``, ``ring_out_valid`` on ``ring_clk``). The internal reset acts at the third edge after the port changes and a registered output follows one edge later, so the pass rule is:
+
+- from the fifth edge after a reset port falls until the third edge after it rises, the domain's outputs are 0
+- from the fifth edge after the first assertion on, no control output is X or Z, in either domain, at any edge
+- each phase shows texel transfers, L2 requests and ring words, and the domain that is not in reset keeps passing transfers during the other's reset
+
+``tex_data``, ``tex_sideband``, ``l2req_addr``, ``l2req_line_id`` and ``ring_out_data`` may be X until they are first loaded, and are not checked. The run takes a few seconds.
+
+The broken input is ``tests/cases/checks_reset_broken.patch``, applied to a copy of the RTL in the build folder. It takes the reset off the L2 request register (``request_valid`` in ``texel_cache_miss_arbiter``). ``l2req_valid`` is masked while the core is in reset, so it stays 0 there, and the check fails from the first edge after the reset ends:
+
+.. code-block:: text
+
+   ERROR 44745 ps: l2req_valid is x, unknown after reset
+   ERROR 45687 ps: l2req_valid is x, unknown after reset
+   RESET CHECK FAIL: 4275 errors
+
+Scan shift
+==========
+
+``scripts/scan_shift.sh`` takes the levels as ``MODULE:DATABASE:CHAIN_LIST``, the top of the simulation first. It writes each database's netlist with OpenROAD, builds cell models from the kit's TT Liberty with Yosys (``read_liberty``), and adds three models of its own: the clock gate above under each Vt name, pin-only stand-ins for the RAM macros (``scripts/scan_macro_stubs.v``), and empty modules for cells without signal pins such as taps. A cell without a model stops the check. The bank's netlist has a port for each bit, while the top connects its buses, so the bank is read from a copy with vector ports (``scripts/bus_ports.py``).
+
+``scripts/scan_trace.py`` then follows every chain through the netlists, from ``scan_in[i]`` through buffers, inverters, SI and QN pins, and through each bank instance, to a ``scan_out`` port. It fails when:
+
+- a chain breaks, branches or ends at the wrong ``scan_out``
+- its flops differ in number or order from the flow's chain list (``scan_chains.txt`` of each level)
+- it holds more than 500 flops or flops of more than one clock, traced back through buffers and clock gates to a port
+- a scan flop is on no chain or on two, or a flop without a scan input is left
+
+Its table also names the bank pin that each of the top's chains enters (``scan_in[13]`` enters ``u_bank1/scan_in[2]``).
+
+The Icarus testbench (``scripts/scan_shift_tb.sv``) holds ``scan_en`` at 1 and clocks every chain at once with its own pattern: alternating bits, a walking one, a walking zero and a hashed tail. Every flop starts at X, so a chain of length L must give X for its first L cycles and then its input of L cycles before, inverted when L is odd, because every SDFHx1 inverts. The lengths come from the chain lists, so the simulation judges the netlist apart from the trace. The banks' chains at the top take the traced length, after the trace has matched them with the bank's list.
+
+The bank takes under a minute and the top about four.
+
+The broken input is made by ``tests/cases/checks_scan_broken.tcl`` in the build folder from the bank's database. It swaps the scan inputs of the 10th and 20th flops of chain 2 and cuts the scan input of the 100th flop of chain 5. Both the trace and the simulation fail:
+
+.. code-block:: text
+
+   FAULT texel_bank scan_in[2]: 343 flops in the netlist, 353 in the chain list
+   FAULT scan_in[5]: net _03351_ leads to nothing
+   ERROR chain on scan_in[2], cycle 347: output is 1 before the chain is full
+   ERROR chain on scan_in[5], cycle 353: output is x, expected 1
+   SCAN SHIFT FAIL: 282 errors
+
+Size, Vt and ECO
+================
+
+``scripts/size_check.tcl`` reads one database in OpenROAD (``SIZE_DB``). Fill and decap cells are left out of every figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - utilisation
+     - standard cells and taps plus macros, over the core area
+     - 40 to 50% for ``texel_bank``, reported for the top
+   * - SLVT share
+     - cells ending in ``_SL`` over standard cells without taps
+     - at most 25%
+   * - hold-buffer area
+     - area of cells named ``hold*`` (``SIZE_HOLD_PATTERN``) over standard cell area
+     - under 10% with ``SIZE_REVISION=B0``, reported for A0
+   * - largest move
+     - distance between an instance's origins in the start and final databases
+     - at most 1 um
+   * - added instances
+     - instances whose names are not in the start database, over its instances without taps
+     - at most 3%
+   * - removed instances
+     - instances of the start database missing from the final one
+     - none
+
+The last three are computed only when ``SIZE_START_DB`` names the database that the ECO started from. Instances are matched by name. ``hold*`` is the name that ``repair_timing -hold`` gives its buffers, so an ECO that inserts buffers under other names must set the pattern.
+
+The broken input is made by ``tests/cases/checks_size_moved_cell.tcl``, which moves one inverter of the bank's database 2 um east and writes the copy to the build folder:
+
+.. code-block:: text
+
+   FAIL largest_move     2.000 um (_29334_) (at most 1.0 um)
+   size check: 1 limits missed
+
+Flat timing
+===========
+
+``scripts/flat_timing.sh MODE CORNER TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC LIBERTY...`` runs one OpenSTA session for one mode and corner. It links the top's netlist with the bank's, so that each of ``u_bank0`` to ``u_bank3`` is a full bank. The bank's netlist and SPEF name a port for each bit (``fill_data\[0\]``) while the top connects buses, so both are copied with vector ports first. The top's SPEF is read at the top and the bank's once for each placement with ``-path``. The top's SDC for the mode is read after the SPEF, so that port budgets count from the mean clock arrival with wires, and the top's SPEF is read again after it, because ``set_load`` in the SDC leaves the port nets stale. The banks' SPEF must be read only once. Read again after the top's, OpenSTA counted their wire capacitance twice, and a bank path that has +1.3 ps alone showed -194.3 ps. The data RAMs' 10% typical-view derate stands in the bank's SDC, which a flat run does not read, so the script sets it too.
+
+``make check-flat-timing`` runs ``func`` and ``shift`` at SS and at FF. ASAP7 has one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction. The session fails on negative setup or hold slack, on a port that does not link, on a cell without a Liberty view (taps aside), and on any SPEF or SDC name that matches nothing.
+
+The expected inputs are ``final.v`` and ``final.spef`` of each level in the build folder (``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_*_SPEF_SS`` and ``FLAT_*_SPEF_FF``). Until both levels are routed, ``make check-flat-timing-placed`` writes the netlists and estimated SPEF from the placed databases (``scripts/estimate_spef.tcl``) and times them with ideal clocks. Those figures are estimates.
+
+The broken input is a missing bank SPEF (``make check-flat-timing-negative``):
+
+.. code-block:: text
+
+   flat timing: no file build/checks/missing.spef
+
+Results
+=======
+
+The checks were first run on copies of the placed databases and chain lists of both levels, taken before the clock tree and before the RTL change that added a thirteenth top chain. No level had been routed, so there was no ECO pair and no final netlist or SPEF, and the flat timing figures are estimates with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - reset
+     - pass on the RTL before that change, 495 quads accepted. The current ``texel_cache_output`` does not elaborate in Icarus 13, which rejects ``align_bank[STAGES-2][t][0]`` (a variable index into a packed array of three dimensions), so the check fails until that select is written on a flat copy.
+   * - scan, bank
+     - pass, 11 chains of 347 to 353 flops, 3,877 flops
+   * - scan, top
+     - pass, 56 chains, 20,974 flops. Chains 44 to 54 hold 483 to 486 flops, within the limit but over the plan's 450.
+   * - size, bank
+     - pass, utilisation 47.5%, SLVT 0.5%, no hold buffers
+   * - size, top
+     - utilisation 66.5% with the banks as macros (no target), SLVT 2.5%, no hold buffers
+   * - flat timing, placed
+     - func SS setup -47.9 ps, func FF hold -10.2 ps, shift SS pass and shift FF hold -8.7 ps, both with the shift SDC from before that change
+   * - flat timing, final
+     - not run, the inputs do not exist yet
+
+The setup miss runs from a bank's result register (``u_bank0/res_used``) through the top's result queue into the 32-bit miss counter. The hold misses are at the FIFO RAMs' write inputs, which need 55 ps and see no hold repair before the clock tree.

@@ -1,0 +1,124 @@
+# PROJECT CHECKS
+# Included after flow/flow.mk, whose run-time Liberty the timing checks use.
+
+CHECK_DIR      := $(BUILD)/checks
+CHECK_BANK_DIR := $(BUILD)/texel_bank
+CHECK_TOP_DIR  := $(BUILD)/texel_cache
+
+.PHONY: checks check-reset check-scan-bank check-scan-top check-size-bank check-size-top \
+        check-flat-timing check-flat-timing-placed \
+        check-reset-negative check-scan-negative check-size-negative check-flat-timing-negative
+
+checks: check-reset check-scan-bank check-scan-top check-size-bank check-size-top check-flat-timing
+
+# Each level is checked on its most advanced database.
+latest_db = $(or $(lastword $(wildcard $(addprefix $(1)/,place.odb cts.odb route.odb final.odb))),$(1)/final.odb)
+CHECK_BANK_DB ?= $(call latest_db,$(CHECK_BANK_DIR))
+CHECK_TOP_DB  ?= $(call latest_db,$(CHECK_TOP_DIR))
+
+# FOUR-STATE RESET
+check-reset:
+	scripts/reset_check.sh rtl $(CHECK_DIR)/reset
+
+check-reset-negative:
+	rm -rf $(CHECK_DIR)/reset_broken
+	mkdir -p $(CHECK_DIR)/reset_broken
+	cp -r rtl $(CHECK_DIR)/reset_broken/
+	patch -s -d $(CHECK_DIR)/reset_broken -p1 < tests/cases/checks_reset_broken.patch
+	! scripts/reset_check.sh $(CHECK_DIR)/reset_broken/rtl $(CHECK_DIR)/reset_broken/run
+	grep -q "l2req_valid is x" $(CHECK_DIR)/reset_broken/run/run.log
+
+# SCAN SHIFT
+check-scan-bank:
+	scripts/scan_shift.sh $(CHECK_DIR)/scan_bank texel_bank:$(CHECK_BANK_DB):$(CHECK_BANK_DIR)/scan_chains.txt
+
+check-scan-top:
+	scripts/scan_shift.sh $(CHECK_DIR)/scan_top texel_cache:$(CHECK_TOP_DB):$(CHECK_TOP_DIR)/scan_chains.txt \
+	    texel_bank:$(CHECK_BANK_DB):$(CHECK_BANK_DIR)/scan_chains.txt
+
+check-scan-negative:
+	mkdir -p $(CHECK_DIR)/scan_broken
+	SCAN_GOOD_DB=$(CHECK_BANK_DB) SCAN_CHAINS=$(CHECK_BANK_DIR)/scan_chains.txt SCAN_BROKEN_DB=$(CHECK_DIR)/scan_broken/texel_bank.odb \
+	    openroad -threads 1 -no_init -exit tests/cases/checks_scan_broken.tcl
+	! scripts/scan_shift.sh $(CHECK_DIR)/scan_broken texel_bank:$(CHECK_DIR)/scan_broken/texel_bank.odb:$(CHECK_BANK_DIR)/scan_chains.txt
+	grep -q "^SCAN SHIFT FAIL" $(CHECK_DIR)/scan_broken/run.log
+	grep -q "leads to nothing" $(CHECK_DIR)/scan_broken/trace.log
+
+# SIZE, VT AND ECO
+# For an ECO, give the revision and the database the ECO started from:
+#   make check-size-bank CHECK_BANK_DB=... SIZE_REVISION=B0 SIZE_START_DB=build/texel_bank/final.odb
+SIZE_REVISION ?= A0
+SIZE_START_DB ?=
+SIZE_ENV = SIZE_REVISION=$(SIZE_REVISION) SIZE_START_DB=$(SIZE_START_DB)
+
+check-size-bank:
+	$(SIZE_ENV) SIZE_DB=$(CHECK_BANK_DB) openroad -threads 1 -no_init -exit scripts/size_check.tcl
+
+check-size-top:
+	$(SIZE_ENV) SIZE_DB=$(CHECK_TOP_DB) openroad -threads 1 -no_init -exit scripts/size_check.tcl
+
+check-size-negative:
+	mkdir -p $(CHECK_DIR)/size_moved
+	SIZE_GOOD_DB=$(CHECK_BANK_DB) SIZE_MOVED_DB=$(CHECK_DIR)/size_moved/texel_bank.odb \
+	    openroad -threads 1 -no_init -exit tests/cases/checks_size_moved_cell.tcl
+	! SIZE_REVISION=B0 SIZE_START_DB=$(CHECK_BANK_DB) SIZE_DB=$(CHECK_DIR)/size_moved/texel_bank.odb \
+	    openroad -threads 1 -no_init -exit scripts/size_check.tcl > $(CHECK_DIR)/size_moved/size_check.log 2>&1
+	cat $(CHECK_DIR)/size_moved/size_check.log
+	grep -q "^FAIL largest_move" $(CHECK_DIR)/size_moved/size_check.log
+
+# FLAT TIMING
+# Both levels' final netlists and SPEF, the top's SDC for each mode, one corner a session. ASAP7 has
+# one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction.
+FLAT_TOP_NETLIST  ?= $(CHECK_TOP_DIR)/final.v
+FLAT_BANK_NETLIST ?= $(CHECK_BANK_DIR)/final.v
+FLAT_TOP_SPEF_SS  ?= $(CHECK_TOP_DIR)/final.spef
+FLAT_TOP_SPEF_FF  ?= $(CHECK_TOP_DIR)/final.spef
+FLAT_BANK_SPEF_SS ?= $(CHECK_BANK_DIR)/final.spef
+FLAT_BANK_SPEF_FF ?= $(CHECK_BANK_DIR)/final.spef
+
+flat_liberty = $(foreach vt,LVT SLVT,$(addprefix $(BANK_LIB)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib OA_$(vt)_$(1)_nldm_211120.lib SEQ_$(vt)_$(1)_nldm_220123.lib \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib)) $(BANK_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# $(1) mode, $(2) corner, $(3) netlist and SPEF prefix (FLAT or PLACED)
+flat_session = scripts/flat_timing.sh $(1) $(2) $($(3)_TOP_NETLIST) $($(3)_BANK_NETLIST) \
+    $($(3)_TOP_SPEF_$(2)) $($(3)_BANK_SPEF_$(2)) constraints/texel_cache.$(1).sdc $(call flat_liberty,$(2))
+
+check-flat-timing: $(BANK_LIB)/.unpacked
+	status=0; \
+	$(call flat_session,func,SS,FLAT) || status=1; \
+	$(call flat_session,func,FF,FLAT) || status=1; \
+	$(call flat_session,shift,SS,FLAT) || status=1; \
+	$(call flat_session,shift,FF,FLAT) || status=1; \
+	exit $$status
+
+# Before routing, the placed databases stand in with estimated parasitics and ideal clocks.
+PLACED_DIR          := $(CHECK_DIR)/flat_placed
+PLACED_TOP_NETLIST  := $(PLACED_DIR)/texel_cache.v
+PLACED_BANK_NETLIST := $(PLACED_DIR)/texel_bank.v
+PLACED_TOP_SPEF_SS  := $(PLACED_DIR)/texel_cache.spef
+PLACED_TOP_SPEF_FF  := $(PLACED_DIR)/texel_cache.spef
+PLACED_BANK_SPEF_SS := $(PLACED_DIR)/texel_bank.spef
+PLACED_BANK_SPEF_FF := $(PLACED_DIR)/texel_bank.spef
+PLACED_ENV          := FLAT_CLOCKS=ideal FLAT_DIR=$(PLACED_DIR)
+
+check-flat-timing-placed: $(BANK_LIB)/.unpacked
+	mkdir -p $(PLACED_DIR)
+	FLOW_DIR=flow LIB_DIR=$(BANK_LIB) PLACED_DB=$(CHECK_BANK_DB) PLACED_OUT=$(PLACED_DIR)/texel_bank \
+	    openroad -threads 1 -no_init -exit scripts/estimate_spef.tcl > $(PLACED_DIR)/texel_bank.log 2>&1
+	FLOW_DIR=flow LIB_DIR=$(BANK_LIB) PLACED_DB=$(CHECK_TOP_DB) PLACED_OUT=$(PLACED_DIR)/texel_cache \
+	    openroad -threads 1 -no_init -exit scripts/estimate_spef.tcl > $(PLACED_DIR)/texel_cache.log 2>&1
+	status=0; \
+	$(PLACED_ENV) $(call flat_session,func,SS,PLACED) || status=1; \
+	$(PLACED_ENV) $(call flat_session,func,FF,PLACED) || status=1; \
+	$(PLACED_ENV) $(call flat_session,shift,SS,PLACED) || status=1; \
+	$(PLACED_ENV) $(call flat_session,shift,FF,PLACED) || status=1; \
+	exit $$status
+
+check-flat-timing-negative: $(BANK_LIB)/.unpacked
+	! FLAT_DIR=$(CHECK_DIR)/flat_missing scripts/flat_timing.sh func SS $(PLACED_TOP_NETLIST) $(PLACED_BANK_NETLIST) \
+	    $(PLACED_TOP_SPEF_SS) $(CHECK_DIR)/missing.spef constraints/texel_cache.func.sdc $(call flat_liberty,SS) \
+	    > $(CHECK_DIR)/flat_missing.log 2>&1
+	cat $(CHECK_DIR)/flat_missing.log
+	grep -q "^flat timing: no file" $(CHECK_DIR)/flat_missing.log
