@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 1,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

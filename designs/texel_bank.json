@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 1,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [

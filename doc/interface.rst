@@ -86,6 +86,8 @@ Request port (west)
 
 A line address names a 64-byte line. Its bits [1:0] select the bank, bits [5:2] the set and bits [39:6] form the tag. The address unit tiles each quad so that at most one valid slot falls in each bank. Slots may be listed in any order.
 
+The reorder FIFO holds 64 quads, from acceptance until their texels enter the output queue.
+
 ``req_ready`` is high when the core domain is out of reset, the cache is enabled, the reorder FIFO has a free entry, every bank has a lookup credit and no invalidate marker is being sent in that cycle. It does not depend on ``req_valid``.
 
 A request with two or more valid slots in one bank breaks the interface. It is still accepted and leaves in order with its sideband. Of the slots in that bank, the one with the lowest number is looked up, and every texel whose slot maps to that bank reads that line. Later quads are not affected.
@@ -234,7 +236,7 @@ A request whose hop count is not zero leaves with the count less one and its dat
      - 1 INVALIDATE
      - read, write 1
      - 0
-     - writing 1 starts invalidate-all; reads 1 until it has been applied
+     - writing 1 starts invalidate-all; reads 1 until the marker has entered the lookup stream
    * -
      -
      - 2 SNAPSHOT

@@ -18,8 +18,8 @@ module texel_cache_tb;
   logic         rst_n = 0;
   logic         ring_rst_n = 0;
   logic         scan_en = 0;
-  logic [55:0]  scan_in = '0;
-  logic [55:0]  scan_out;
+  logic [56:0]  scan_in = '0;
+  logic [56:0]  scan_out;
 
   logic         req_valid = 0;
   logic         req_ready;
@@ -336,7 +336,7 @@ module texel_cache_tb;
   endfunction
 
   // Random quads over lines_per_set tags from tag_base in every set of every bank
-  task automatic offer_random(int count, longint tag_base, int lines_per_set, int sets = 16,
+  task automatic offer_random(int count, longint tag_base, int lines_per_set, int sets = SETS,
                               int bank_pct = 100, int zero_pct = 2);
     for (int n = 0; n < count; n++) begin
       bit [3:0]    banks;
@@ -350,7 +350,7 @@ module texel_cache_tb;
   endtask
 
   // One quad per line index, touching every set of every bank once per tag
-  task automatic offer_sweep(longint tag_base, int lines_per_set, int sets = 16);
+  task automatic offer_sweep(longint tag_base, int lines_per_set, int sets = SETS);
     for (int k = 0; k < lines_per_set; k++)
       for (int s = 0; s < sets; s++) begin
         logic [39:0] lines[4];
@@ -358,6 +358,18 @@ module texel_cache_tb;
           lines[b] = line_address(b, (s + 5 * b) % sets, tag_base + k);
         void'(offer_lines(4'hF, lines));
       end
+  endtask
+
+  // Lowest-free replacement lets a spaced sweep evict its own earlier lines, so the fills are held until
+  // every line of the set has its own way.
+  task automatic load_lines(longint tag_base, int lines_per_set);
+    int unsigned requests_before;
+    requests_before = u_l2.total_requests;
+    u_l2.hold = 1;
+    offer_sweep(tag_base, lines_per_set);
+    wait_requests(requests_before + 4 * SETS * lines_per_set, "loading lines");
+    u_l2.hold = 0;
+    drain();
   endtask
 
   task automatic drain(int limit = 4000);
@@ -382,6 +394,79 @@ module texel_cache_tb;
 
   task automatic idle(int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_offered();
+    while (offered.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_requests(int unsigned target, string what, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (u_l2.total_requests < target) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d L2 requests of %0d after %0d cycles, %0d quads in flight",
+                       what, u_l2.total_requests, target, limit, in_flight.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_left(int unsigned id, string what, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!left_at.exists(id)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: quad %0d has not left after %0d cycles", what, id, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void check_expected_ids(string what);
+    foreach (u_l2.expected_id[addr])
+      fail($sformatf("%s: no request for %h, expected as line %h", what, addr, u_l2.expected_id[addr]));
+    u_l2.expected_id.delete();
+  endfunction
+
+  // One line in slot 0 that serves every texel, words in order or reversed
+  function automatic quad_t single_line_quad(logic [39:0] addr, bit reversed);
+    quad_t q;
+    q.line_valid = 4'b0001;
+    q.line_addr = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    q.line_addr[39:0] = addr;
+    q.texel_slot = '0;
+    for (int t = 0; t < 16; t++)
+      q.texel_word[4*t +: 4] = reversed ? 4'(15 - t) : 4'(t);
+    q.sideband = {$urandom, $urandom};
+    return q;
+  endfunction
+
+  // WAY ORDER
+  // Once the cache is drained every count is zero, so each set must take new lines in way order while their
+  // fills are held. The lines are then hit, which checks their tags, and the second round checks that those
+  // reads released every way again.
+  task automatic check_way_order(longint tag_base);
+    int unsigned requests_before;
+    for (int round = 0; round < 2; round++) begin
+      longint base;
+      base = tag_base + 16 * round;
+      for (int k = 0; k < WAYS; k++)
+        for (int s = 0; s < SETS; s++)
+          for (int b = 0; b < 4; b++)
+            u_l2.expected_id[line_address(b, (s + 5 * b) % SETS, base + k)] = line_id(b, (s + 5 * b) % SETS, k);
+      load_lines(base, WAYS);
+      check_expected_ids("way order");
+
+      requests_before = u_l2.total_requests;
+      offer_sweep(base, WAYS);
+      drain();
+      if (u_l2.total_requests != requests_before)
+        fail($sformatf("%0d L2 requests when the way order lines were hit", u_l2.total_requests - requests_before));
+    end
   endtask
 
   // RING HELPERS
@@ -466,6 +551,7 @@ module texel_cache_tb;
   task automatic finish_test();
     drain();
     check_fills_done();
+    check_way_order(64'hF000);
     check_counters("at end of run");
     idle(10);
     finish_run();
@@ -699,7 +785,99 @@ module texel_cache_tb;
     if (left_at[second] - accepted_at[first] < 80)
       fail("quad that hit a pending line left before the fill");
 
+    // Every pattern of free ways in a set
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 12;
+    for (int pinned = 0; pinned < (1 << WAYS); pinned++)
+      way_choice(pinned % 4, (3 * pinned + 1) % SETS, WAYS'(pinned), base + 400 + 16 * pinned);
+
+    count_streams(base + 600);
     finish_test();
+  endtask
+
+  // One pattern of free ways in one set. The ways in the pinned mask are held by quads queued behind a quad
+  // whose line in the next bank is not filled, and each new miss must take the lowest free way.
+  task automatic way_choice(int bank, int set, bit [WAYS-1:0] pinned, longint tag_base);
+    logic [39:0] lines[4];
+    logic [39:0] own[WAYS];
+    logic [39:0] fresh[$];
+    logic [39:0] blocker;
+    logic [39:0] late;
+    int unsigned last_owner;
+    int          other;
+    bit [3:0]    banks;
+    other = (bank + 1) % 4;
+    blocker = line_address(other, set, tag_base + 8);
+    for (int b = 0; b < 4; b++)
+      lines[b] = line_address(b, set, tag_base + 9);
+
+    // One line in each way
+    for (int k = 0; k < WAYS; k++) begin
+      own[k] = line_address(bank, set, tag_base + k);
+      u_l2.expected_id[own[k]] = line_id(bank, set, k);
+      u_l2.held[own[k]] = 1;
+      lines[bank] = own[k];
+      last_owner = offer_lines(4'(1 << bank), lines);
+    end
+
+    // Quads that keep the pinned ways
+    u_l2.held[blocker] = 1;
+    lines[other] = blocker;
+    banks = 4'(1 << bank) | 4'(1 << other);
+    for (int k = 0; k < WAYS; k++)
+      if (pinned[k]) begin
+        lines[bank] = own[k];
+        void'(offer_lines(banks, lines));
+        banks = 4'(1 << bank);
+      end
+    wait_offered();
+    for (int k = 0; k < WAYS; k++)
+      u_l2.held.delete(own[k]);
+    wait_left(last_owner, "way pattern");
+
+    // New misses take the free ways from the lowest up
+    for (int k = 0; k < WAYS; k++)
+      if (!pinned[k]) begin
+        fresh.push_back(line_address(bank, set, tag_base + 4 + fresh.size()));
+        u_l2.expected_id[fresh[$]] = line_id(bank, set, k);
+        u_l2.held[fresh[$]] = 1;
+        lines[bank] = fresh[$];
+        void'(offer_lines(4'(1 << bank), lines));
+      end
+
+    // One more miss finds every way pinned and waits without a request
+    late = line_address(bank, set, tag_base + 7);
+    lines[bank] = late;
+    void'(offer_lines(4'(1 << bank), lines));
+    wait_offered();
+    idle(40);
+    check_expected_ids($sformatf("way pattern %b", pinned));
+    if (u_l2.count_for(late) != 0)
+      fail($sformatf("way pattern %b: miss on a set with every way pinned made a request", pinned));
+
+    u_l2.held.delete();
+    drain();
+    if (u_l2.count_for(late) != 1)
+      fail($sformatf("way pattern %b: waiting miss requested %0d times", pinned, u_l2.count_for(late)));
+  endtask
+
+  // Hits on one line in every n-th cycle. At a spacing of five the lookup of one quad and the read of the
+  // quad five ahead change the line's count in the same cycle, and at six the line is looked up in the cycle
+  // after its count returns to zero.
+  task automatic count_streams(longint tag_base);
+    logic [39:0] lines[4];
+    offer_sweep(tag_base, 1);
+    drain();
+    gap_pct = 0;
+    tex_ready_pct = 100;
+    for (int spacing = 3; spacing <= 7; spacing++)
+      for (int first = 0; first < SETS; first += spacing)
+        for (int n = 0; n < 4 * spacing; n++) begin
+          for (int b = 0; b < 4; b++)
+            lines[b] = line_address(b, (first + n % spacing + 3 * b) % SETS, tag_base);
+          void'(offer_lines(4'hF, lines));
+        end
+    drain();
   endtask
 
   // BACKPRESSURE
@@ -707,6 +885,7 @@ module texel_cache_tb;
     longint      base;
     logic [39:0] lines[4];
     longint      previous;
+    int unsigned first;
     base = 64'h4000;
     u_l2.delay_min = 2;
     u_l2.delay_max = 40;
@@ -733,6 +912,21 @@ module texel_cache_tb;
     end
     tex_ready_pct = 100;
     u_l2.ready_pct = 100;
+    drain();
+
+    // With tex_ready low, acceptance stops only once the 64 entries of the reorder FIFO are taken
+    load_lines(base + 200, 1);
+    tex_low = 600;
+    idle(2);
+    first = next_id;
+    offer_random(100, base + 200, 1, 16, 100, 0);
+    idle(400);
+    if (next_id - first < 64 || offered.size() == 0)
+      fail($sformatf("%0d quads accepted while tex_ready was low, expected at least 64 and then a stop",
+                     next_id - first));
+    else
+      $display("note: %0d quads accepted while tex_ready was low", next_id - first);
+    tex_low = 0;
     drain();
 
     // A burst of misses in one bank gives one request per cycle
@@ -842,7 +1036,103 @@ module texel_cache_tb;
     if (u_l2.requests - requests_before != 64)
       fail($sformatf("%0d L2 requests for 64 lines after an idle invalidate", u_l2.requests - requests_before));
 
+    invalidate_without_credit();
+    replay_release_before_read();
     finish_test();
+  endtask
+
+  // The marker needs a lookup credit in every bank, so INVALIDATE must read 1 while bank 0 has none
+  task automatic invalidate_without_credit();
+    longint      resident;
+    logic [39:0] lines[4];
+    logic [15:0] value;
+    int unsigned requests_before;
+    int          tries;
+    resident = 64'h5300;
+    load_lines(resident, 1);
+
+    // Three quads pin set 3 of bank 0, and the six behind them wait for a way
+    requests_before = u_l2.total_requests;
+    for (int n = 0; n < WAYS + 6; n++) begin
+      lines[0] = line_address(0, 3, resident + 16 + n);
+      u_l2.held[lines[0]] = 1;
+      void'(offer_lines(4'b0001, lines));
+    end
+    wait_requests(requests_before + WAYS, "pinning a set");
+    idle(40);
+    if (req_ready)
+      fail("req_ready high while bank 0 has no lookup credit");
+
+    u_ring.write(CTRL, ENABLE | INVALIDATE);
+    repeat (3) begin
+      u_ring.read(CTRL, value);
+      if ((value & INVALIDATE) == 0)
+        fail("INVALIDATE reads 0 while no marker can be sent");
+    end
+
+    u_l2.held.delete();
+    tries = 0;
+    do begin
+      u_ring.read(CTRL, value);
+      tries++;
+    end while ((value & INVALIDATE) != 0 && tries < 20);
+    if ((value & INVALIDATE) != 0)
+      fail("INVALIDATE still reads 1 after the bank was released");
+    drain();
+
+    // Every line resident before the write misses
+    u_l2.forget_lines();
+    requests_before = u_l2.requests;
+    offer_sweep(resident, 1);
+    drain();
+    if (u_l2.requests - requests_before != 4 * SETS)
+      fail($sformatf("%0d L2 requests for %0d lines after an invalidate that waited for credits",
+                     u_l2.requests - requests_before, 4 * SETS));
+  endtask
+
+  // CASE murphi_release_before_read
+  // The third way is pinned as well, so that the last miss waits for the first way as it did with two ways.
+  // The fill that lets quad 0 issue is sent at several delays around the arrival of the invalidate marker.
+  task automatic replay_release_before_read();
+    logic [39:0] line[4];
+    int unsigned first;
+    int unsigned requests_before;
+    for (int delay = 0; delay <= 40; delay += 4) begin
+      for (int n = 0; n < 4; n++) begin
+        line[n] = line_address(0, 0, 64'h5400 + 8 * delay + n);
+        u_l2.held[line[n]] = 1;
+      end
+      u_l2.expected_id[line[0]] = line_id(0, 0, 0);
+      u_l2.expected_id[line[1]] = line_id(0, 0, 1);
+      u_l2.expected_id[line[2]] = line_id(0, 0, 2);
+      requests_before = u_l2.total_requests;
+      first = offer(single_line_quad(line[0], 0));
+      void'(offer(single_line_quad(line[1], 0)));
+      void'(offer(single_line_quad(line[1], 1)));
+      void'(offer(single_line_quad(line[2], 0)));
+      wait_requests(requests_before + 3, "release before read");
+      check_expected_ids("release before read");
+
+      u_l2.expected_id[line[3]] = line_id(0, 0, 0);
+      void'(offer(single_line_quad(line[3], 0)));
+      fork
+        ring_pulse(INVALIDATE, ENABLE, "INVALIDATE");
+        begin
+          idle(delay);
+          if (u_l2.count_for(line[3]) != 0)
+            fail("miss on a set with every way pinned was requested before a way was released");
+          u_l2.send_fill(line[0]);
+        end
+      join
+      wait_left(first, "release before read");
+      idle(10);
+      if (u_l2.total_requests != requests_before + 4)
+        fail($sformatf("%0d L2 requests in the release before read case, expected 4",
+                       u_l2.total_requests - requests_before));
+      u_l2.held.delete();
+      drain();
+      check_expected_ids("release before read");
+    end
   endtask
 
   // CORE RESET
@@ -867,9 +1157,9 @@ module texel_cache_tb;
     u_l2.delay_min = 150;
     u_l2.delay_max = 300;
     first = next_id + offered.size();
-    offer_sweep(base + 16, 4);
+    offer_sweep(base + 16, WAYS);
     offer_random(20, base, 1, 16, 100, 2);
-    while (next_id < first + 64)
+    while (next_id < first + SETS * WAYS)
       @(posedge clk);
     idle(10);
 
@@ -890,7 +1180,7 @@ module texel_cache_tb;
       begin
         idle(20);
         fork
-          core_reset(60);
+          core_reset(120);
           begin
             idle(30);
             u_l2.inject_fill(8'h45, {16{32'hDEAD_BEEF}});
@@ -904,7 +1194,7 @@ module texel_cache_tb;
       end
     join
     if (!saw_not_ready)
-      fail("STATUS never read 0 during a 60-cycle core reset");
+      fail("STATUS never read 0 during a 120-cycle core reset");
     if (first_accept_edge != 4)
       fail($sformatf("request held across the reset was accepted at edge %0d after release, expected 4", first_accept_edge));
     ring_expect(STATUS, 16'h0001, "STATUS after the core reset");
@@ -914,9 +1204,16 @@ module texel_cache_tb;
     ring_expect(MISS_HI, 0, "MISS_HI after the core reset");
     drain();
 
-    // Four new lines in every set, which needs every count clear
-    offer_sweep(base + 32, 4);
-    drain(6000);
+    // Lines pinned at the reset are invalid after it
+    requests_before = u_l2.total_requests;
+    offer_sweep(base + 16, WAYS);
+    drain();
+    if (u_l2.total_requests - requests_before != 4 * SETS * WAYS)
+      fail($sformatf("%0d L2 requests for %0d lines that were valid before the core reset",
+                     u_l2.total_requests - requests_before, 4 * SETS * WAYS));
+
+    // Every count was cleared, so every way of every set takes a new line
+    check_way_order(base + 32);
 
     // Spurious fills for resident lines are dropped
     for (int b = 0; b < 4; b++) begin
@@ -941,10 +1238,42 @@ module texel_cache_tb;
       if (u_l2.requests != requests_before)
         fail($sformatf("resident line %h missed after a spurious fill", addr));
     end
+    // Way 3 does not exist, so its fills are dropped
     u_l2.inject_fill(8'hFF, '0);
     offer_random(40, base + 32, 4, 16, 100, 2);
+    drain();
 
+    replay_reset_outstanding_fill();
     finish_test();
+  endtask
+
+  // CASE murphi_reset_outstanding_fill
+  // The old line ID comes back in a stray fill in the first cycle after the reset, and must be dropped before
+  // the next miss reallocates that ID.
+  task automatic replay_reset_outstanding_fill();
+    logic [39:0] stale;
+    logic [39:0] fresh;
+    stale = 40'h00_0000_0041;
+    fresh = 40'h00_0000_0081;
+    u_l2.held[stale] = 1;
+    u_l2.expected_id[stale] = 8'h40;
+    void'(offer(single_line_quad(stale, 0)));
+    wait_requests(u_l2.total_requests + 1, "request for the line held across the reset");
+    check_expected_ids("before the reset");
+    idle(5);
+
+    core_reset(5);
+    u_l2.held.delete(stale);
+    while (core_high_edges < 2)
+      @(negedge clk);
+    u_l2.inject_fill(8'h40, line_data(stale, u_l2.epoch));
+
+    u_l2.expected_id[fresh] = 8'h40;
+    void'(offer(single_line_quad(fresh, 1)));
+    drain();
+    check_expected_ids("after the stray fill");
+    if (u_l2.count_for(fresh) != 1)
+      fail($sformatf("line %h requested %0d times after the reset", fresh, u_l2.count_for(fresh)));
   endtask
 
   // RING RESET
@@ -955,8 +1284,7 @@ module texel_cache_tb;
     base = 64'h7000;
     u_l2.delay_min = 4;
     u_l2.delay_max = 30;
-    offer_sweep(base, 2);
-    drain();
+    load_lines(base, 2);
 
     // Ring reset alone in all-hit traffic
     requests_before = u_l2.requests;
@@ -1191,7 +1519,33 @@ module texel_cache_tb;
       if (u_l2.count_for(late[i]) != 1)
         fail($sformatf("line %h requested %0d times, expected once", late[i], u_l2.count_for(late[i])));
 
+    replay_fill_read_collision();
     finish_test();
+  endtask
+
+  // CASE murphi_fill_read_collision
+  // Quad 0 issues two cycles after its own fill sits in the top's fill register. A spacing of two puts the
+  // second fill in that register in the cycle of the read, and one and three fall either side of it.
+  task automatic replay_fill_read_collision();
+    logic [39:0] older;
+    logic [39:0] newer;
+    for (int offset = 1; offset <= 5; offset++) begin
+      older = line_address(0, 0, 64'h9500 + 2 * offset);
+      newer = line_address(0, 0, 64'h9501 + 2 * offset);
+      u_l2.held[older] = 1;
+      u_l2.held[newer] = 1;
+      u_l2.expected_id[older] = line_id(0, 0, 0);
+      u_l2.expected_id[newer] = line_id(0, 0, 1);
+      void'(offer(single_line_quad(older, 0)));
+      void'(offer(single_line_quad(newer, 1)));
+      wait_requests(u_l2.total_requests + 2, "fill and read collision");
+      idle(20);
+      u_l2.send_fill_at(older, u_l2.cycle + 2);
+      u_l2.send_fill_at(newer, u_l2.cycle + 2 + offset);
+      drain();
+      u_l2.held.delete();
+      check_expected_ids("fill and read collision");
+    end
   endtask
 
   initial begin

@@ -34,6 +34,8 @@ module texel_l2_model (
   int unsigned epoch = 0;
   bit          hold = 0;          // keep every fill back
   bit          track_lines = 1;   // off while an invalidate may fall between two requests
+  bit          held[logic [39:0]];          // fills kept back for these addresses
+  logic [7:0]  expected_id[logic [39:0]];   // line ID that the next request for an address must carry
 
   // STATE AND RECORDS
   longint      cycle = 0;
@@ -52,6 +54,9 @@ module texel_l2_model (
   bit          inject_now = 0;
   logic [7:0]  inject_id;
   logic [511:0] inject_data;
+
+  logic [39:0] send_addr[$];       // fills to send at a set cycle, whether held or not
+  longint      send_cycle[$];
 
   bit          stalled = 0;
   logic [39:0] stalled_addr;
@@ -77,6 +82,13 @@ module texel_l2_model (
     return request_count.exists(addr) ? request_count[addr] : 0;
   endfunction
 
+  function automatic bit is_outstanding(logic [39:0] addr);
+    foreach (outstanding[i])
+      if (outstanding[i].addr == addr)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic inject_fill(logic [7:0] line_id, logic [511:0] data);
     @(posedge clk);
     inject_id = line_id;
@@ -84,6 +96,20 @@ module texel_l2_model (
     inject_now = 1;
     @(posedge clk);
     while (inject_now)
+      @(posedge clk);
+  endtask
+
+  // Sent at the first falling edge at which cycle has reached at, held or not
+  function automatic void send_fill_at(logic [39:0] addr, longint at);
+    if (!is_outstanding(addr))
+      fail($sformatf("no outstanding fill for %h to send", addr));
+    send_addr.push_back(addr);
+    send_cycle.push_back(at);
+  endfunction
+
+  task automatic send_fill(logic [39:0] addr);
+    send_fill_at(addr, cycle);
+    while (send_addr.size() > 0)
       @(posedge clk);
   endtask
 
@@ -114,6 +140,15 @@ module texel_l2_model (
       request_t r;
       if (l2req_line_id[7:6] != l2req_addr[1:0] || l2req_line_id[5:2] != l2req_addr[5:2])
         fail($sformatf("line ID %h does not match bank and set of address %h", l2req_line_id, l2req_addr));
+      if (l2req_line_id[1:0] >= WAYS)
+        fail($sformatf("line ID %h of address %h names way %0d of %0d", l2req_line_id, l2req_addr,
+                       l2req_line_id[1:0], WAYS));
+      if (expected_id.exists(l2req_addr)) begin
+        if (l2req_line_id != expected_id[l2req_addr])
+          fail($sformatf("address %h requested as line %h, expected line %h", l2req_addr, l2req_line_id,
+                         expected_id[l2req_addr]));
+        expected_id.delete(l2req_addr);
+      end
       if (!referenced.exists(l2req_addr))
         fail($sformatf("request for address %h that no accepted quad uses", l2req_addr));
       foreach (outstanding[i])
@@ -162,11 +197,27 @@ module texel_l2_model (
       fill_line_id <= inject_id;
       fill_data <= inject_data;
       inject_now = 0;
+    end else if (send_addr.size() > 0 && send_cycle[0] <= cycle) begin
+      int pick;
+      pick = -1;
+      foreach (outstanding[i])
+        if (pick < 0 && outstanding[i].addr == send_addr[0])
+          pick = i;
+      if (pick < 0) begin
+        fail($sformatf("fill for %h was gone when it was due", send_addr[0]));
+      end else begin
+        fill_valid <= 1;
+        fill_line_id <= outstanding[pick].line_id;
+        fill_data <= line_data(outstanding[pick].addr, outstanding[pick].epoch);
+        outstanding.delete(pick);
+      end
+      void'(send_addr.pop_front());
+      void'(send_cycle.pop_front());
     end else if (rst_n && !hold) begin
       int ready[$];
       ready.delete();
       foreach (outstanding[i])
-        if (outstanding[i].due <= cycle)
+        if (outstanding[i].due <= cycle && !held.exists(outstanding[i].addr))
           ready.push_back(i);
       if (ready.size() > 0) begin
         int pick;

@@ -1,5 +1,9 @@
 package texel_tb_pkg;
 
+  // TAG ARRAY OF ONE BANK
+  localparam int SETS = 16;
+  localparam int WAYS = 3;
+
   // QUAD AS OFFERED AT THE REQUEST PORT
   typedef struct packed {
     logic [3:0]   line_valid;
@@ -18,8 +22,18 @@ package texel_tb_pkg;
     longint      accepted;
   } accepted_t;
 
+  // The upper 18 tag bits are spread from the lower 16, so that every tag bit takes both values in a run.
+  // Distinct tags stay distinct.
   function automatic logic [39:0] line_address(int unsigned bank, int unsigned set, longint unsigned tag);
-    return {tag[33:0], set[3:0], bank[1:0]};
+    logic [31:0] spread;
+    logic [33:0] stored;
+    spread = 32'(tag[15:0]) * 32'h9E37_79B1;
+    stored = tag[33:0] ^ {spread[31:14], 16'd0};
+    return {stored, set[3:0], bank[1:0]};
+  endfunction
+
+  function automatic logic [7:0] line_id(int unsigned bank, int unsigned set, int unsigned way);
+    return {bank[1:0], set[3:0], way[1:0]};
   endfunction
 
   // Word w of line a in data epoch e, as the L2 model returns it
