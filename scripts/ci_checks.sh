@@ -23,8 +23,8 @@ step() {
 }
 
 # FUNCTION AND LOCK
-step bank_function signoff run signoff/texel_bank.toml --only ${BANK_GROUPS:-lock,design,bench}
-step top_function signoff run signoff/texel_cache.toml --only ${TOP_GROUPS:-lock,design,bench}
+step bank_function signoff run signoff/texel_bank.toml --only ${BANK_GROUPS:-lock,design,bench,coverage,mutants}
+step top_function signoff run signoff/texel_cache.toml --only ${TOP_GROUPS:-lock,design,bench,coverage,mutants}
 
 # FOUR-STATE RESET, AND THE SAME CHECK SEEN TO FAIL ON A BROKEN COPY
 step reset_check make check-reset
