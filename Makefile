@@ -11,7 +11,7 @@ include flow/texel_cache.mk
 include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help ci bench-signoff early-signoff
+.PHONY: help ci signoff
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -21,3 +21,7 @@ help:
 # CHECKS ON EVERY LANDING
 ci:
 	bash scripts/ci_checks.sh
+
+# FULL REBUILD AND SIGN-OFF
+signoff:
+	bash scripts/release.sh

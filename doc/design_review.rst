@@ -19,37 +19,37 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - Banks push results with a valid bit into result queues at the top, under one credit per FIFO write. The miss queue uses the same push and credit.
      - bench run workload (FIGURE hit_quads_per_kcycle = 1000), and the miss burst in run backpressure (one L2 request per cycle)
-     - open
+     - passed: workload run gives hit_quads_per_kcycle 1000, and the backpressure run sees one L2 request per cycle in a miss burst (signoff bench, commit 46b4a68)
    * - R2
      - A quad lists a bank-2 line in slot 0. Looking slot 0 up in bank 0 without address bits [1:0] in the tag returns another line's texels.
      - serious
      - The request stage routes each slot by its address bits [1:0] and rewrites texel slots to bank numbers. Each L2 address is built from tag, set and bank. Two lines in one bank is a violation with a stated outcome.
      - bench run fill_read (permuted slot orders against the reference), port assertion of the one-line-per-bank rule
-     - open
+     - passed: fill_read run, all 24 slot orders, and the violation outcome (signoff bench, commit 46b4a68)
    * - R3
      - A repeater flop on the lookup bus makes the 4-cycle credit loop 5 cycles (800 quads per 1,000 cycles). The output loop needs 5 entries. A flop on the read command but not the fill path lets a fill and a read collide on the RAM port.
      - serious
      - Each pool equals its loop length counted in the RTL (lookup 5, result 4, output 5). No repeater flops. Fill and read command paths carry the same number of flops.
      - bench runs workload and fill_read (fill and head read to one bank in the same and adjacent cycles), pipeline model
-     - open
+     - passed: workload and fill_read runs, and the pipeline model (no error in 3.6 million states)
    * - R4
      - Line {0,12} is requested, ``rst_n`` pulses, a new miss reallocates {0,12}, and the old fill is written as the new line's data.
      - serious
      - ``rst_n`` also resets the L2 crossbar's port for this cache (interface note). Fills for lines that are not pending are dropped.
      - bench run core_reset (the L2 model discards responses at reset, plus a directed spurious fill)
-     - open
+     - passed: core_reset run (signoff bench, commit 46b4a68)
    * - R5
      - A synchronous reset never reaches flops behind a closed clock gate: set 5's counts survive a core reset, and the next miss to set 5 stalls the bank for good.
      - serious
      - ``texel_clock_gate`` opens for its enable, ``scan_en`` and the synchronised reset.
      - bench run core_reset (reset in mid-traffic, then misses to every set), four-state reset simulation
-     - open
+     - passed: core_reset run and the four-state reset check (make check-reset)
    * - R6
      - Handshakes complete at the edge that clears the state, and the top can send a lookup into a bank still in reset.
      - serious
      - Top and banks get the synchronised reset through the same number of registers. ``req_ready``, ``tex_valid``, ``l2req_valid`` and ``ring_out_valid`` are low in reset, and fills and ring words are dropped.
      - bench runs core_reset and ring_reset (port assertion that no transfer completes in reset, an access in the first cycle after)
-     - open
+     - passed after a fix: the core_reset run found tex_valid and l2req_valid high at the first edge in reset; both are now masked by a separate register
    * - R7
      - The north strip carries 521 fill wires to ``u_bank1`` and 512 texel wires of ``u_bank0`` at the vertical channel, 95% of an 18 um strip.
      - serious
@@ -73,7 +73,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - minor
      - 11 chains, recounted from each netlist.
      - scan shift simulation, floorplan and scan rule script
-     - open
+     - passed for the bank: 11 chains of 347 to 353 flops, shifted through by make check-scan-bank; the top's 12 core chains are still to be rerun
    * - R11
      - The issue loop (pending vector out, read command back) is about 890 ps with those pins at the west end of the inner edge.
      - minor

@@ -151,7 +151,13 @@ Sizes
 Floorplan
 =========
 
-The bank outline follows from its cell area. With about 3,400 um2 of cells after scan and the tree, and 3,112 um2 of data RAM, a 50% utilisation needs about 13,000 um2, so the first outline is 160 x 80 um (2:1). The trial placement's cell area sets the final outline, which then stays fixed for B0.
+The bank outline follows from its cell area. The first estimate, about 3,400 um2 of cells after scan and the tree with 3,112 um2 of data RAM, gave a bank of 160 x 80 um (2:1). The trial synthesis at 48 entries gave 3,600 um2 of cells, so the outline was derived again:
+
+- cells of 3,600 um2 plus 20% for scan, the clock tree and repair give 4,320 um2
+- taps add 46 um2 and the two RAMs 3,112 um2
+- at 50% this needs 14,957 um2 of core, so the core is 173.07 x 86.40 um (320 rows) and the die 175.23 x 88.56 um (1.98:1)
+
+The outline then stays fixed for B0. The project's floorplan rule holds the routed bank to 50% within 2 points.
 
 The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``u_bank1`` (east) at R0, and the south row ``u_bank2`` and ``u_bank3`` at MX, so the master's inner edge always faces the central channel.
 
@@ -165,7 +171,7 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - 6
      - request input register
    * - bank array
-     - 2 x 160 + 12, by 2 x 80 + 12
+     - 2 x 175.2 + 11.9, by 2 x 88.6 + 11.9
      - four banks, one horizontal and one vertical channel of 12 um
    * - east column
      - 60
@@ -177,7 +183,7 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - 20
      - ring node, counters and crossings, south half of the crossbar
 
-The die is then 398 x 222 um, close to the 1.8:1 of the specification.
+With the derived bank outline and channels of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit), the die is 445.6 x 249.2 um, or 1.79:1 against the specification's 1.8:1.
 
 The channels are sized by track count. Each region is planned to use at most 60% of its tracks.
 
