@@ -145,3 +145,12 @@ Use in the flow
 The bank flow reads the func SDC at every stage. It then frees ``scan_en`` from its case analysis and gives it the 450 ps input budget, so that the net to the 3,900 SE pins is buffered and the shift paths get hold repair along with the functional ones. Sign-off reads the SDC files as they are.
 
 Each SDC is read with every object query wrapped, so a name that matches nothing stops the stage. After scan stitching the flow runs ``check_setup`` and stops on any unconstrained endpoint, unclocked register or loop. After the clock tree the SDC is read again with ``clock_tree_built`` set, so that the port delays take their reference pins.
+
+Hold is repaired at SS and FF together, with 6 ps of margin on top of the 5 ps hold uncertainty. Hold inside a block has been seen 4 to 6 ps worse when timed flat with the top than alone, and the margin covers that.
+
+After the clock tree the bank's scan chains are stitched again, in the same chain lengths, with the flops of each leaf buffer next to each other and the leaves taken in serpentine order. Neighbours on one leaf see almost no skew, so the shift paths need hold buffers only where a chain moves to another leaf. Placement stitches by clock gate, because the leaves are not known yet.
+
+Utilisation
+===========
+
+Utilisation is standard cells with taps (without fill) plus macros, over the core area, and the specification asks for 50% in the bank. The floorplan rule (``scripts/check_floorplan.tcl``) holds the routed bank to 48% to 52%. Before routing it accepts 42% to 52%, because the clock tree, its hold buffers and repair still add cells after placement.

@@ -15,7 +15,8 @@ COMMON_TCL   := flow/common/platform.tcl flow/common/setup.tcl flow/common/lef.t
 BANK_ENV := FLOW_DIR=flow BUILD_DIR=$(BANK_DIR) LIB_DIR=$(BANK_LIB) SDC_FILE=$(BANK_SDC)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-gpl bank-place bank-cts bank-ci bank-check bank-early FORCE
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-gpl bank-place bank-cts bank-route bank-final bank-ci bank-check \
+        bank-early bank-signoff FORCE
 
 bank-synth:     $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
@@ -24,6 +25,8 @@ bank-scan:      $(BANK_DIR)/scan.odb
 bank-gpl:       $(BANK_DIR)/global_place.odb
 bank-place:     $(BANK_DIR)/place.odb
 bank-cts:       $(BANK_DIR)/cts.odb
+bank-route:     $(BANK_DIR)/route.odb
+bank-final:     $(BANK_DIR)/final.gds
 
 # CI stops after global placement and holds that database to the floorplan and scan rules.
 bank-ci: $(BANK_DIR)/global_place.odb
@@ -39,6 +42,10 @@ bank-check: $(BANK_DIR)/place.odb
 
 bank-early: $(BANK_DIR)/place.odb
 	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb
+
+# A whole sign-off run takes the better part of an hour.
+bank-signoff: $(BANK_DIR)/final.gds
+	signoff run signoff/texel_bank.toml
 
 # RUN-TIME LIBERTY
 $(BANK_LIB)/.unpacked:
@@ -70,7 +77,11 @@ $(BANK_DIR)/global_place.inputs: $(BANK_DIR)/scan.inputs flow/texel_bank/global_
 	$(write_if_changed)
 $(BANK_DIR)/place.inputs: $(BANK_DIR)/global_place.inputs flow/texel_bank/place.tcl FORCE
 	$(write_if_changed)
-$(BANK_DIR)/cts.inputs: $(BANK_DIR)/place.inputs flow/texel_bank/cts.tcl FORCE
+$(BANK_DIR)/cts.inputs: $(BANK_DIR)/place.inputs flow/texel_bank/cts.tcl flow/texel_bank/stitch.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/route.inputs: $(BANK_DIR)/cts.inputs flow/texel_bank/route.tcl FORCE
+	$(write_if_changed)
+$(BANK_DIR)/final.inputs: $(BANK_DIR)/route.inputs flow/texel_bank/finish.tcl flow/texel_bank/check_gds.py FORCE
 	$(write_if_changed)
 
 # STAGES
@@ -85,7 +96,32 @@ $(BANK_DIR)/scan.odb:         $(BANK_DIR)/pdn.odb
 $(BANK_DIR)/global_place.odb: $(BANK_DIR)/scan.odb
 $(BANK_DIR)/place.odb:        $(BANK_DIR)/global_place.odb
 $(BANK_DIR)/cts.odb:          $(BANK_DIR)/place.odb
+$(BANK_DIR)/route.odb:        $(BANK_DIR)/cts.odb
 
 $(BANK_DIR)/%.odb: $(BANK_DIR)/%.inputs $(BANK_LIB)/.unpacked
 	$(BANK_ENV) /usr/bin/time -f "$* %e s" $(OPENROAD) flow/texel_bank/$*.tcl > $(BANK_LOGS)/$*.log 2>&1 \
 	    || { tail -30 $(BANK_LOGS)/$*.log; exit 1; }
+
+# FILL, HAND-OFF FILES AND GDS
+# The platform's .lyt names its LEF relative to the DEF, so a run-time copy names every LEF by its
+# full path. Without it the GDS loses its vias with only a warning. The platform has no layout for
+# fakeram7_64x256, which stays an empty cell, as the platform's own flow allows.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+STREAM_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.inputs $(BANK_DIR)/route.odb $(BANK_LIB)/.unpacked
+	rm -f $@
+	$(BANK_ENV) /usr/bin/time -f "finish %e s" $(OPENROAD) flow/texel_bank/finish.tcl > $(BANK_LOGS)/finish.log 2>&1 \
+	    || { tail -30 $(BANK_LOGS)/finish.log; exit 1; }
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BANK_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeram7_64x256' /usr/bin/time -f "stream %e s" klayout -zz -rd design_name=texel_bank \
+	    -rd in_def=$(BANK_DIR)/final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(BANK_DIR)/asap7.lyt -rd out_file=$(BANK_DIR)/final.stream.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BANK_LOGS)/stream.log 2>&1 \
+	    || { tail -30 $(BANK_LOGS)/stream.log; exit 1; }
+	klayout -zz -rd gds=$(BANK_DIR)/final.stream.gds -rd top=texel_bank -rd allowed_empty=fakeram7_64x256 \
+	    -r flow/texel_bank/check_gds.py
+	mv $(BANK_DIR)/final.stream.gds $@

@@ -1,5 +1,5 @@
 # TOP LEVEL FLOW
-# Included after flow/flow.mk, whose run-time Liberty and bank stages it uses.
+# Included after flow/flow.mk, whose run-time Liberty and bank settings it uses.
 
 TOP_DIR     := $(BUILD)/texel_cache
 TOP_LOGS    := $(TOP_DIR)/logs
@@ -12,12 +12,15 @@ TOP_TCL     := flow/common/platform.tcl flow/common/setup.tcl flow/common/lef.tc
 
 # The bank's views come from its most advanced database from placement on. Before repair, an input
 # such as scan_en shows the whole load of its net (5.7 pF), which stops the top's repair_design.
+# The database is never a make prerequisite here, so a top build can't start a bank stage.
 BANK_VIEW_DB ?= $(or $(lastword $(wildcard $(addprefix $(BANK_DIR)/,place.odb cts.odb route.odb final.odb))),$(BANK_DIR)/place.odb)
+BANK_GDS     ?= $(BANK_DIR)/final.gds
 
 TOP_ENV := FLOW_DIR=flow BUILD_DIR=$(TOP_DIR) LIB_DIR=$(BANK_LIB) BANK_VIEW_DIR=$(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-early
+.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-route top-final top-early top-signoff \
+        layout-pictures
 
 top-synth:     $(TOP_DIR)/synth.v
 bank-views:    $(TOP_VIEWS)/written
@@ -25,13 +28,52 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn:       $(TOP_DIR)/pdn.odb
 top-gpl:       $(TOP_DIR)/global_place.odb
 top-place:     $(TOP_DIR)/place.odb
+top-cts:       $(TOP_DIR)/cts.odb
+top-route:     $(TOP_DIR)/route.odb
+top-final:     $(TOP_DIR)/final.gds
 
 top-early: $(TOP_DIR)/place.odb
 	signoff run signoff/texel_cache.toml --early $(TOP_DIR)/place.odb
 
+# Sign-off's levels check reads the bank's own run under build/signoff/texel_bank.
+top-signoff: $(TOP_DIR)/final.gds
+	signoff run signoff/texel_cache.toml
+
+# CONTENT STAMPS
+# As in the bank flow, a stage's .inputs file holds the md5 of its scripts and of the previous stage's
+# .inputs, and is rewritten only when that content changes. Files named in the second argument are
+# hashed without being prerequisites, so that the bank's own stages are never started from here.
+define top_stamp
+	@mkdir -p $(TOP_DIR) $(TOP_LOGS)
+	@md5sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TOP_DIR)/synth.inputs: $(TOP_RTL) flow/texel_cache/synth.tcl flow/common/platform.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/views.inputs: flow/texel_cache/abstract.tcl $(BANK_SDC) $(TOP_TCL) FORCE
+	@test -f $(BANK_VIEW_DB) || { echo "no bank database $(BANK_VIEW_DB)"; exit 1; }
+	$(call top_stamp,$(BANK_VIEW_DB))
+$(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth.inputs $(TOP_DIR)/views.inputs flow/texel_cache/floorplan.tcl $(TOP_TCL) FORCE
+	$(call top_stamp)
+$(TOP_DIR)/pdn.inputs: $(TOP_DIR)/floorplan.inputs flow/texel_cache/pdn.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/scan.inputs: $(TOP_DIR)/pdn.inputs flow/texel_bank/scan.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/global_place.inputs: $(TOP_DIR)/scan.inputs flow/texel_cache/global_place.tcl flow/texel_cache/stitch.tcl \
+                                flow/common/scan_enable.tcl flow/texel_cache/scan_enable.tcl $(TOP_SDC) FORCE
+	$(call top_stamp)
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/global_place.inputs flow/texel_cache/place.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.inputs flow/texel_cache/cts.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.inputs flow/texel_cache/route.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.inputs flow/texel_cache/finish.tcl flow/texel_cache/stream.py FORCE
+	$(call top_stamp,$(wildcard $(BANK_GDS)))
+
 # SYNTHESIS
-$(TOP_DIR)/synth.v: $(TOP_RTL) flow/texel_cache/synth.tcl flow/common/platform.tcl $(BANK_LIB)/.unpacked
-	mkdir -p $(TOP_LOGS)
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs $(BANK_LIB)/.unpacked
 	/usr/bin/time -f "synth %e s" env $(TOP_ENV) RTL_FILES="$(TOP_RTL)" yosys -c flow/texel_cache/synth.tcl > $(TOP_LOGS)/synth.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/synth.log; exit 1; }
 	grep -E "cells$$|Chip area" $(TOP_DIR)/synth_stat.txt
@@ -39,7 +81,7 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) flow/texel_cache/synth.tcl flow/common/platform.t
 # BANK VIEWS
 # One session a corner, because write_timing_model gives every view the slow clock-to-output
 # when several corners are loaded.
-$(TOP_VIEWS)/written: $(BANK_VIEW_DB) flow/texel_cache/abstract.tcl $(BANK_SDC) $(TOP_TCL) $(BANK_LIB)/.unpacked
+$(TOP_VIEWS)/written: $(TOP_DIR)/views.inputs $(BANK_LIB)/.unpacked
 	mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	for corner in SS FF TT; do \
 	    env $(TOP_ENV) FLOW_CORNERS=$$corner BANK_DB=$(BANK_VIEW_DB) BANK_SDC=$(BANK_SDC) \
@@ -49,15 +91,16 @@ $(TOP_VIEWS)/written: $(BANK_VIEW_DB) flow/texel_cache/abstract.tcl $(BANK_SDC) 
 	done
 	touch $@
 
-# FLOORPLAN AND PLACEMENT
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_VIEWS)/written flow/texel_cache/floorplan.tcl $(TOP_TCL)
-$(TOP_DIR)/pdn.odb:       $(TOP_DIR)/floorplan.odb flow/texel_cache/pdn.tcl
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/scan.odb flow/texel_cache/global_place.tcl flow/texel_cache/stitch.tcl \
-                             flow/common/scan_enable.tcl $(TOP_SDC) $(TOP_VIEWS)/written
-$(TOP_DIR)/place.odb:     $(TOP_DIR)/global_place.odb flow/texel_cache/place.tcl
+# FLOORPLAN TO GDS
+$(TOP_DIR)/floorplan.odb:    $(TOP_DIR)/floorplan.inputs $(TOP_DIR)/synth.v $(TOP_VIEWS)/written
+$(TOP_DIR)/pdn.odb:          $(TOP_DIR)/pdn.inputs $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.inputs $(TOP_DIR)/scan.odb
+$(TOP_DIR)/place.odb:        $(TOP_DIR)/place.inputs $(TOP_DIR)/global_place.odb
+$(TOP_DIR)/cts.odb:          $(TOP_DIR)/cts.inputs $(TOP_DIR)/place.odb
+$(TOP_DIR)/route.odb:        $(TOP_DIR)/route.inputs $(TOP_DIR)/cts.odb
 
 # The flop swap is the bank's, run on the top's database.
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/pdn.odb flow/texel_bank/scan.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.inputs $(TOP_DIR)/pdn.odb
 	/usr/bin/time -f "scan %e s" env $(TOP_ENV) $(TOP_OPENROAD) flow/texel_bank/scan.tcl > $(TOP_LOGS)/scan.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/scan.log; exit 1; }
 	tail -1 $(TOP_LOGS)/scan.log
@@ -66,3 +109,22 @@ $(TOP_DIR)/%.odb: $(BANK_LIB)/.unpacked
 	/usr/bin/time -f "$* %e s" env $(TOP_ENV) $(TOP_OPENROAD) flow/texel_cache/$*.tcl > $(TOP_LOGS)/$*.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/$*.log; exit 1; }
 	tail -12 $(TOP_LOGS)/$*.log
+
+# Fill, the final database and DEF, then the GDS with the bank and RAM layouts merged in.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.inputs $(TOP_DIR)/route.odb
+	/usr/bin/time -f "finish %e s" env $(TOP_ENV) $(TOP_OPENROAD) flow/texel_cache/finish.tcl > $(TOP_LOGS)/finish.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/finish.log; exit 1; }
+	tail -6 $(TOP_LOGS)/finish.log
+	/usr/bin/time -f "stream %e s" klayout -zz -r flow/texel_cache/stream.py \
+	    -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(TOP_DIR)/final.def -rd bank_gds=$(BANK_GDS) \
+	    -rd bank_lef=$(TOP_VIEWS)/texel_bank.lef -rd out=$@ > $(TOP_LOGS)/stream.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/stream.log; rm -f $@; exit 1; }
+	tail -4 $(TOP_LOGS)/stream.log
+
+# LAYOUT PICTURES
+layout-pictures: $(TOP_DIR)/final.gds
+	mkdir -p doc/images
+	klayout -zz -r flow/texel_cache/picture.py -rd gds=$(TOP_DIR)/final.gds \
+	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_cache_layout.png
+	klayout -zz -r flow/texel_cache/picture.py -rd gds=$(BANK_GDS) \
+	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_bank_layout.png

@@ -1,6 +1,7 @@
 # TARGETS
-set utilisation_min   40.0
-set utilisation_max   50.0
+set utilisation_goal  50.0
+set utilisation_band  2.0
+set utilisation_growth 6.0     ;# tree, hold buffers and repair still to come before routing
 set ram_master        fakeram7_64x256
 set ram_halo          2.0
 set chain_max         500
@@ -54,10 +55,21 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+# The band holds on the routed database. Before routing the lower end is wider by the growth still to come.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set utilisation_max [expr {$utilisation_goal + $utilisation_band}]
+set utilisation_min [expr {$utilisation_goal - $utilisation_band - ($routed ? 0 : $utilisation_growth)}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $cell_area / $core_area}]
 rule utilisation [expr {$utilisation >= $utilisation_min && $utilisation <= $utilisation_max}] \
-    [format "%.1f%% of %.0f um2 (allowed %.0f to %.0f)" $utilisation $core_area $utilisation_min $utilisation_max]
+    [format "%.1f%% of %.0f um2 (allowed %.0f to %.0f %s)" $utilisation $core_area $utilisation_min $utilisation_max \
+        [expr {$routed ? "when routed" : "before routing"}]]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 rule aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] [format "outline %.2f x %.2f um, %.2f:1" $die_width [um [$die dy]] $ratio]
 

@@ -1,8 +1,11 @@
 include = "signoff/texel_cache.limits.toml"
 design = "design.json"
+# The top takes a few times the default tool time-outs at this size.
+patience = 3
 
 [vars]
 build = "build/texel_cache"
+bank = "build/texel_bank"
 
 [files]
 synth = "$build/synth.v"
@@ -21,6 +24,7 @@ sdc = ["constraints/texel_cache.shift.sdc"]
 [[macro]]
 name = "texel_bank"
 lef = "$build/views/texel_bank.lef"
+gds = "$bank/final.gds"
 lib = { SS = "$build/views/texel_bank_SS.lib", TT = "$build/views/texel_bank_TT.lib", FF = "$build/views/texel_bank_FF.lib" }
 
 [[macro]]

@@ -99,11 +99,43 @@ foreach pin $ram_clocks {
     incr index
 }
 detailed_placement
+
+# SCAN RESTITCH
+# Placement chained the flops by clock gate. Each chain is now stitched again by leaf buffer, so that
+# neighbours share a leaf and shift paths need hold buffers only where a chain changes leaf. Buffers
+# that repair put on the old chain nets are left without loads and are removed.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_master} {
+        [$inst findITerm SI] disconnect
+    }
+}
+source $::env(FLOW_DIR)/texel_bank/stitch.tcl
+
+proc remove_unloaded_buffers {block} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+puts "cts: [remove_unloaded_buffers $block] buffers left without loads by the restitch removed"
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold is repaired to 6 ps beyond the SDC's 5 ps uncertainty, the most that hold inside a block has
+# lost when it was timed flat with the top.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,6 +1,7 @@
 # SCAN STITCH
-# Flops are ordered along a serpentine over the placed block, in bands of band_height, and the order
-# is cut into equal chains. Each chain holds one clock domain. SDFHx1 has only QN, so every stage inverts.
+# Flops that share a clock net are kept together in the chain order, and the groups and the flops in
+# each group follow a serpentine over the block in bands of band_height. The order is cut into equal
+# chains, each of one clock domain. SDFHx1 has only QN, so every stage inverts.
 set chain_count 11
 set chain_limit 450
 set band_height 5.4
@@ -24,24 +25,71 @@ proc clock_root {net} {
     return NULL
 }
 
-set domains {}
+# Neighbours on one clock net see almost no skew on their shift path. Before the tree that net is
+# a clock gate's output. Once the tree is built it is a leaf buffer's, so a chain then crosses
+# between leaves only where it must, and shift hold needs buffers only at those crossings.
+proc serpentine {x y} {
+    global band_height
+    set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+proc serpentine_sort {items} {
+    lsort -integer -index 0 [lsort -integer -index 1 $items]
+}
+
+set groups {}
+set roots_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_master} continue
-    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set net_name [$clock_net getName]
+    if {![dict exists $roots_of $net_name]} {
+        dict set roots_of $net_name [clock_root $clock_net]
+    }
     lassign [$inst getLocation] x y
-    set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    dict lappend domains $root [list $band $key $inst]
+    dict lappend groups $net_name [list $x $y $inst]
 }
+set nets_of {}
+dict for {net_name root} $roots_of {
+    dict lappend nets_of $root $net_name
+}
+
+set domains {}
 set flop_total 0
-dict for {root flops} $domains { incr flop_total [llength $flops] }
+dict for {root nets} $nets_of {
+    set ranked {}
+    foreach net $nets {
+        set members [dict get $groups $net]
+        set sum_x 0
+        set sum_y 0
+        set placed {}
+        foreach member $members {
+            lassign $member x y inst
+            incr sum_x $x
+            incr sum_y $y
+            lappend placed [concat [serpentine $x $y] [list $inst]]
+        }
+        set count [llength $members]
+        set centre [serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        lappend ranked [concat $centre [list [serpentine_sort $placed]]]
+        incr flop_total $count
+    }
+    set ordered {}
+    foreach group [serpentine_sort $ranked] {
+        foreach flop [lindex $group 2] {
+            lappend ordered [lindex $flop 2]
+        }
+    }
+    dict set domains $root $ordered
+}
 
 # Chains are shared out between the domains by size, at least one each.
 set chains {}
 set assigned 0
 set roots [dict keys $domains]
 foreach root $roots {
-    set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]]
+    set flops [dict get $domains $root]
     if {$root eq [lindex $roots end]} {
         set share [expr {$chain_count - $assigned}]
     } else {
@@ -52,11 +100,7 @@ foreach root $roots {
         error "scan: $root needs chains of $length flops, over $chain_limit"
     }
     for {set index 0} {$index < $share} {incr index} {
-        set members {}
-        foreach flop [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] {
-            lappend members [lindex $flop 2]
-        }
-        lappend chains [list $root $members]
+        lappend chains [list $root [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]]
     }
     incr assigned $share
 }
@@ -101,17 +145,20 @@ foreach chain $chains {
         }
     }
 
-    # The RTL ties scan_out low. The tie is cut and the port takes the last QN.
+    # The RTL ties scan_out low. The tie is cut and the port takes the last QN. A second stitch finds
+    # a flop's QN on the port instead, and that net stays.
     set out_port [port_net $block "scan_out\[$index\]"]
     set old_net [$out_port getNet]
     $out_port disconnect
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
         set readers 0
+        set ties {}
         foreach iterm [$old_net getITerms] {
             if {[$iterm isInputSignal]} { incr readers }
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { lappend ties [$iterm getInst] }
         }
-        if {$readers == 0} {
-            foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        if {$readers == 0 && [llength $ties] == [llength [$old_net getITerms]]} {
+            foreach tie $ties { odb::dbInst_destroy $tie }
             odb::dbNet_destroy $old_net
         }
     }

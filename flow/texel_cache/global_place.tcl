@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common/parasitics.tcl
 
 # CONSTRAINTS
 read_strict_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/common/scan_enable.tcl
+source $::env(FLOW_DIR)/texel_cache/scan_enable.tcl
 require_legal_macros
 require_supply_grid
 

@@ -5,7 +5,7 @@ read_liberty $::env(BANK_VIEW_DIR)/texel_bank_SS.lib
 read_db $::env(BUILD_DIR)/global_place.odb
 source $::env(FLOW_DIR)/common/parasitics.tcl
 read_strict_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/common/scan_enable.tcl
+source $::env(FLOW_DIR)/texel_cache/scan_enable.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -1,0 +1,126 @@
+set ::env(FLOW_CORNERS) "SS FF"
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/strict_sdc.tcl
+foreach corner $flow_corners {
+    read_liberty -corner $corner $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib
+}
+read_db $::env(BUILD_DIR)/cts.odb
+source $::env(FLOW_DIR)/common/parasitics.tcl
+set ::clock_tree_built 1
+read_strict_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/texel_cache/scan_enable.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+# LAYERS
+# Signals stay on M2 to M7. M8 and M9 carry only the supply straps.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# Each extra iteration takes about a minute here, and the first run was still at iteration 6 of 50
+# after ten minutes. The router stops after ten, and any overflow left stops the stage once it has
+# been reported by region.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# OVERFLOW BY REGION
+# The regions follow the bank outlines. A marker is counted in the region that holds its centre.
+proc region_of {x y banks} {
+    lassign $banks west east south north channel_west channel_east channel_south channel_north
+    if {$y > $north} { return north_strip }
+    if {$y < $south} { return south_strip }
+    if {$x < $west} { return west_column }
+    if {$x > $east} { return east_column }
+    if {$x > $channel_west && $x < $channel_east} { return vertical_channel }
+    if {$y > $channel_south && $y < $channel_north} { return central_channel }
+    return over_banks
+}
+
+set bank_boxes {}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set box [[$block findInst $name] getBBox]
+    dict set bank_boxes $name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+lassign [dict get $bank_boxes u_bank0] west north_bottom channel_west north
+lassign [dict get $bank_boxes u_bank3] channel_east south east channel_south
+set banks [list $west $east $south $north $channel_west $channel_east $channel_south $north_bottom]
+
+set regions {north_strip 0 south_strip 0 west_column 0 east_column 0 vertical_channel 0 central_channel 0 over_banks 0}
+set markers 0
+if {[file exists $report_dir/route_congestion.rpt]} {
+    set source [open $report_dir/route_congestion.rpt]
+    foreach line [split [read $source] \n] {
+        if {![string match *bbox* $line]} continue
+        if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            error "unread line in route_congestion.rpt: $line"
+        }
+        dict incr regions [region_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $banks]
+        incr markers
+    }
+    close $source
+}
+set summary [open $report_dir/route_overflow.rpt w]
+puts $summary "region congested_gcells"
+dict for {region count} $regions { puts $summary "$region $count" }
+close $summary
+puts "global route: $markers congested gcells, by region: $regions"
+if {$markers} {
+    error "global route left $markers congested gcells"
+}
+
+# REPAIR AFTER GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+# Only the worst setup paths are repaired here. Hold was repaired after the tree, and a full pass of
+# both at two corners took over ten minutes a stage at this size.
+repair_design
+repair_timing -setup -repair_tns 0
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -save_guide_updates -verbose 1
+set drc_markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set source [open $report_dir/route_drc.rpt]
+    foreach line [split [read $source] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr drc_markers }
+    }
+    close $source
+}
+puts "detailed route: $drc_markers markers"
+
+global_connect
+require_supply_nets
+write_db $::env(BUILD_DIR)/route.odb
+
+# REPORTS
+# Extraction comes after write_db, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/route.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/route.spef
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_drv.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+if {$drc_markers} {
+    error "detailed route left $drc_markers markers"
+}
