@@ -55,19 +55,19 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - North strip of at least 30 um and south strip of at least 20 um, outline re-derived at 1.8:1, each region at most 60% of its tracks.
      - top global route with no overflow, congestion map in the run record
-     - open
+     - open: the top's global route was stopped after 40 minutes of overflow iterations before it reported a figure (runs/top_a0_route.rst)
    * - R8
      - A bank of 172 x 86 um with about 3,300 um2 of cells and 3,112 um2 of RAM is at 43%, and outlines freeze for B0.
      - serious
      - Utilisation is cells with taps plus macros over the core, on the routed database. The outline comes from the trial placement's cell area.
      - utilisation script on the routed bank
-     - open
+     - open: the bank is at 49.6% after the clock tree (band 48% to 52% on the routed database); no routed bank yet
    * - R9
      - The top's M8 straps never meet the banks' M6 supply pins: both run east to west, and the MX copies put a strap at other heights.
      - serious
      - M7 straps over every bank carry the vias from M8 onto the M6 pins.
      - signoff grid, ir and lvs at the top
-     - open
+     - open: the M7 straps and their vias onto the bank pins are built; grid, ir and lvs need a routed top
    * - R10
      - About 4,600 bank flops in 10 chains is 459 a chain, over the planned 450.
      - minor
@@ -79,4 +79,4 @@ The plan was reviewed before design work against the requirements alone, by read
      - minor
      - Those pins sit at the east end of the inner edge, about 720 ps.
      - top placed timing and the flat timing script
-     - open
+     - partly: the pins sit at the east end and the top places at WNS +2.3 ps; flat timing waits for routed netlists

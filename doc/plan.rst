@@ -183,7 +183,7 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - 20
      - ring node, counters and crossings, south half of the crossbar
 
-With the derived bank outline and channels of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit), the die is 445.6 x 249.2 um, or 1.79:1 against the specification's 1.8:1.
+With the derived bank outline, a horizontal channel of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit) and a vertical channel of 11.83 um on the placement grid, the die is 430.9 x 241.7 um, or 1.78:1 against the specification's 1.8:1.
 
 The channels are sized by track count. Each region is planned to use at most 60% of its tracks.
 

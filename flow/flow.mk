@@ -43,7 +43,6 @@ bank-check: $(BANK_DIR)/place.odb
 bank-early: $(BANK_DIR)/place.odb
 	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb
 
-# A whole sign-off run takes the better part of an hour.
 bank-signoff: $(BANK_DIR)/final.gds
 	signoff run signoff/texel_bank.toml
 

@@ -128,3 +128,9 @@ layout-pictures: $(TOP_DIR)/final.gds
 	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_cache_layout.png
 	klayout -zz -r flow/texel_cache/picture.py -rd gds=$(BANK_GDS) \
 	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_bank_layout.png
+
+# PLACED LAYOUT PICTURE FOR THE README
+placed-picture: $(TOP_DIR)/cts.odb
+	mkdir -p doc/images
+	PICTURE_DB=$(TOP_DIR)/cts.odb PICTURE_WIDTH=900 PICTURE_OUT=doc/images/texel_cache_cts.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/common/layout_picture.tcl

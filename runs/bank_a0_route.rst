@@ -56,3 +56,93 @@ The first global route reserved 25% of every layer, as the platform does, and di
     [ERROR GRT-0116] Global routing finished with congestion.
 
 All 45 overflowing gcells lie between x = 60 and 80 um on the south edge, where the 521 fill pins end and their hold-buffer strings fan out, and each is one track over. The rest of the block used a third of its tracks, so we lowered the reserve to 15%, and the second global route ended with no overflow at 29.6% usage.
+
+Repair after global route
+=========================
+
+Global-route parasitics put setup at -52.0 ps and hold at -17.4 ps before repair. Setup repair brought the estimate to +0.1 ps with 577 resized cells. The first version of the stage then ran an incremental global route over the repaired placement, which took 25 minutes, and the detailed router refused its ``-bottom_routing_layer`` option (DRT-0509, the layers come from ``set_routing_layers``). The stage now routes the repaired placement globally afresh, which took two minutes with no overflow (30.6% of the tracks). That route is a new solution, and its parasitics gave setup -22.6 ps (TNS -10,058 ps) and hold -1.7 ps before detailed routing.
+
+Detailed route stopped
+======================
+
+The detailed router ran on 6 threads. Its first pass took 26 minutes and left 20,083 violations, mostly end-of-line keep-outs, shorts and spacing on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 20083.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0      0   1095      0    473      0    258      0     64      0     10
+    Metal Spacing       58      0    508      0   1214      0    305      0     74      0     19
+    Short                0      1   2337    141    880     24    573     27    156     10     38
+    eolKeepOut           0      0   5211      0   1500      0   1312      0    333      0     57
+
+The second pass had brought the count to 16,916 at 40% of the die after another 14 minutes. At that rate the router would have needed well over an hour more, so we stopped it. No ``route.odb``, ``final.odb``, GDS or final netlist was written, and the stage script refuses to write ``route.odb`` while the router leaves any marker.
+
+We think the lowered 15% reserve is the main cause. It cleared the global overflow at the fill pins but let global route pack M2 and M3 to 42% and 45%, which leaves the detailed router too little room around the dense pin rows. The next attempt should keep the platform's 25% and remove the cause of the overflow instead:
+
+- spread the 521 fill pins over more of the inner edge than the west 48%, so that their hold-buffer strings don't meet at x = 60 to 80 um
+- or reduce those strings, which come from the fill register's late clock below ``u_fill_gate`` (about 27 ps after the mean arrival at FF)
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier tree
+     - place
+     - cts
+     - global route, repaired
+   * - setup WNS at SS (ps)
+     - -0.3
+     - +3.6
+     - -0.8
+     - -22.6
+   * - setup TNS at SS (ps)
+     - -0.5
+     - 0.0
+     - -1.5
+     - -10,058
+   * - hold at SS and FF (ps)
+     - +9.5
+     - 
+     - +6.0
+     - -1.7
+   * - global overflow
+     - 
+     - 
+     - 
+     - 45 at 25% reserve, 0 at 15%
+   * - cells (without taps)
+     - 34,833
+     - 30,579
+     - 33,632
+     - about 33,700
+   * - cell area (um2, without taps)
+     - 4,354
+     - 3,955
+     - 4,256
+     - 
+   * - utilisation
+     - 50.2%
+     - 47.5%
+     - 49.6%
+     - 
+   * - SLVT share
+     - 1.4%
+     - 0.6%
+     - 1.3%
+     - 
+   * - hold buffers
+     - 3,515 (5.9% of cell area)
+     - 
+     - 2,456 (4.2%)
+     - 2,462
+
+Setup and hold come from the flow's own estimates (placement parasitics, then global-route parasitics), not from extraction. The clock-gating check on ``u_texel_gate`` still shows 199 ps of skew (the gate's clock pin at 158 ps, the launching flops at 327 ps at SS), because the tree builder puts the 34 clock gates on a tree of their own, as it does for macros.
+
+Sign-off
+========
+
+The whole sign-off ran on the state above and ended with ``SIGNOFF FAIL`` (6 passed). Lock, design, bench, coverage, mutants and size passed. Every check that reads the final database failed for want of it, and gatesim also failed on the synthesized netlist, whose bus ports are split into single bits (``\scan_in[0]`` and so on) by ``splitnets -ports``, so the RTL bench can't connect to it. Each failing item now stands in the pending list, and a rerun of those checks showed all of them open. The early checks (constraints, exceptions and taps) passed on the tree's database.
+
+Not run or not checked: detailed routing to the end, fill, the final database and DEF, the GDS, the hand-off netlist, the bank views from a routed database, extracted timing, IR drop, DRC and LVS. The fill, stream and GDS check steps were tried only on a copy of the earlier tree's database, where the fill left no empty site and the GDS opened with ``texel_bank`` as its single top cell.

@@ -6,5 +6,12 @@ bank_place_48,b90aa35,texel_bank,placement,1.3,0,,,,,,"die 175.2 x 88.6 um, util
 top_place_a,9754dec,texel_cache,placement,-24.9,-270,15.7,,,,,RTL before the reset masks; bank views from placement
 top_place_b,67e68fe,texel_cache,placement,-226.4,-33000,14.6,,,28617,72875,reset net on the texel select and one strip select for both strips; see top_place_rtl_paths.rst
 bank_a0_route,b90aa35,texel_bank,cts_before,-0.3,-0.5,9.5,,,34833,4353.7,earlier tree with hold margin 10 ps and chains stitched by location only; 3515 hold buffers
-bank_a0_route,b90aa35,texel_bank,place,3.6,0.0,,,,30579,3955.1,SS setup with placement parasitics; SLVT 0.6%; utilisation 47.5%
-bank_a0_route,b90aa35,texel_bank,cts,-0.8,-1.5,6.0,,,33632,4255.5,chains stitched again by leaf and hold margin 6 ps; 2456 hold buffers (4.2% of cell area); SLVT 1.3%; utilisation 49.6%
+bank_a0_route,e1a1d1f,texel_bank,place,3.6,0.0,,,,30579,3955.1,SS setup with placement parasitics; SLVT 0.6%; utilisation 47.5%
+bank_a0_route,e1a1d1f,texel_bank,cts,-0.8,-1.5,6.0,,,33632,4255.5,chains stitched again by leaf and hold margin 6 ps; 2456 hold buffers (4.2% of cell area); SLVT 1.3%; utilisation 49.6%
+top_place_c,b90aa35,texel_cache,placement,-209.3,-21547,,,,28001,,"sign-off SDC; flow WNS -659.4 with the functional budget on scan_en; working copy of texel_cache_output.sv differed from the commit"
+top_a0_route,b90aa35,texel_cache,place,2.3,0,,,,27867,4243,"SS placement parasitics, ideal clocks; bank views from the bank's cts.odb; scan_en bounded to its shift budget in the flow; SLVT 2.4%; utilisation 65.7%"
+top_a0_route,b90aa35,texel_cache,cts,-31.5,-214,2.7,,,35640,4974,"6269 hold buffers (9.2% of cell area); clock skew 360 ps at SS; worst clock slew 124 ps; SLVT 5.6%; utilisation 66.4%"
+bank_a0_route,e1a1d1f,texel_bank,global_route,-52.0,-165.6,-17.4,45,,33632,4255.5,route.tcl then reserved 25% of each layer; 45 gcells one track over at the fill pins (x 60 to 80 um); stage stopped by GRT-0116
+bank_a0_route,e1a1d1f,texel_bank,global_route,-22.6,-10057.6,-1.7,0,,33691,,15% reserve; repaired and routed globally afresh; figures from global-route parasitics
+bank_a0_route,e1a1d1f,texel_bank,detailed_route,,,,0,20083,33691,,stopped in the second pass (16916 at 40% of the die); no route.odb
+top_a0_route,b90aa35,texel_cache,global_route,,,,,,35640,4974,"stopped after 40 minutes in the router's second round of extra iterations; overflow not reported"
