@@ -29,6 +29,15 @@ proc overlaps {a b} {
 }
 proc unescape {name} { string map {\\ ""} $name }
 
+# A netlist with split ports stores bus bits escaped (scan_in\[0\]).
+proc find_port {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    return $bterm
+}
+
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     error "CHECK_DB must name a placed database"
 }
@@ -226,8 +235,8 @@ proc chain_step {net out_port} {
 }
 
 for {set index 0} {$index < $chain_count} {incr index} {
-    set in_port [$block findBTerm "scan_in\\\[$index\\\]"]
-    set out_port [$block findBTerm "scan_out\\\[$index\\\]"]
+    set in_port [find_port $block "scan_in\[$index\]"]
+    set out_port [find_port $block "scan_out\[$index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
         rule chain_$index 0 "no scan_in or scan_out port"
         continue

@@ -22,13 +22,15 @@ step() {
   fi
 }
 
-# BANK
+# LAYOUT
+# The top is built on the routed bank's views before the bank is signed off, which is the longer wait.
 step bank_final make bank-final
-step bank_signoff make bank-signoff
-
-# TOP, ON THE ROUTED BANK'S VIEWS
 step bank_views make bank-views
 step top_final make top-final
+
+# SIGN-OFF
+# The top's levels check reads the bank's run, so the bank goes first.
+step bank_signoff make bank-signoff
 step top_signoff make top-signoff
 
 # OWN CHECKS

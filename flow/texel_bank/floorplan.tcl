@@ -58,26 +58,46 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $ram_halo -halo_width_y $ram_halo
 
 # PINS
-# Texel bits leave on the outer edge between the RAMs. Everything else is on the inner edge,
-# with the clock in the middle and the pending vector and read command at the east end.
-set ram_span_west [expr {$west_pin_x + $pin_strip}]
-set ram_span_east $east_pin_x
-set edge_points {}
-foreach fraction {0.48 0.52 0.74 0.76 0.98} {
-    lappend edge_points [expr {$die_width * $fraction}]
+# Texel bits leave on the outer edge between the RAMs. Everything else is on the inner edge, with the
+# clock and control in the middle and the pending vector and read command at the east end. Each RAM's
+# half of the fill data enters below that RAM's pins. Every group is spread evenly over its span in bit
+# order, because the pin placer packed the 512 fill pins into two 14 um runs, where 45 gcells overflowed.
+proc spread_pins {names layers from to edge} {
+    global die_width die_height
+    set names [lsort -dictionary $names]
+    set step [expr {$die_width * ($to - $from) / [llength $names]}]
+    set y [expr {$edge eq "top" ? $die_height : 0}]
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set width [expr {$layer eq "M5" ? 0.024 : 0.018}]
+        set x [expr {$die_width * $from + ($index + 0.5) * $step}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.4] -force_to_die_boundary
+        incr index
+    }
 }
-lassign $edge_points fill_end control_start control_end issue_start issue_end
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+
+set west_fill {}
+set east_fill {}
+foreach name [port_names fill_data*] {
+    regexp {\[(\d+)\\?\]$} $name -> bit
+    if {($bit >= 256) == [string match *high* [$west_ram getName]]} {
+        lappend west_fill $name
+    } else {
+        lappend east_fill $name
+    }
+}
 
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.024 0.4} -force_to_die_boundary
-
-set_io_pin_constraint -region top:[format %.3f $ram_span_west]-[format %.3f $ram_span_east] \
-    -pin_names [get_ports texel*]
-set_io_pin_constraint -region bottom:[format %.3f $core_margin]-[format %.3f $fill_end] \
-    -pin_names [get_ports fill_*]
-set_io_pin_constraint -region bottom:[format %.3f $control_start]-[format %.3f $control_end] \
-    -pin_names [get_ports {lk_* res_* miss_* rst_n scan_*}]
-set_io_pin_constraint -region bottom:[format %.3f $issue_start]-[format %.3f $issue_end] \
-    -pin_names [get_ports {pending* rd_*}]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -exclude left:* -exclude right:*
+spread_pins [concat [port_names {fill_valid fill_line*}] $west_fill] {M3 M5} 0.01 0.42 bottom
+spread_pins [port_names {lk_* res_* miss_* rst_n scan_*}] M3 0.44 0.56 bottom
+spread_pins $east_fill {M3 M5} 0.58 0.76 bottom
+spread_pins [port_names {pending* rd_*}] {M3 M5} 0.78 0.99 bottom
+spread_pins [port_names texel*] {M3 M5} [expr {($west_pin_x + $pin_strip) / $die_width}] [expr {$east_pin_x / $die_width}] top
 
 write_db $::env(BUILD_DIR)/floorplan.odb

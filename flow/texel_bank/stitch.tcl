@@ -114,9 +114,12 @@ proc fix_chain_end {members} {
     return $members
 }
 
-# Bus bits are stored escaped in the database (scan_in\[0\]).
+# A netlist with split ports stores bus bits escaped (scan_in\[0\]).
 proc port_net {block name} {
-    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
     if {$bterm eq "NULL"} {
         error "scan: no port $name"
     }
