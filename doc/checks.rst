@@ -23,7 +23,7 @@ The cache has two clock domains whose resets act synchronously at every flop, sc
      - ``scripts/flat_timing.sh``
      - both levels' final netlists and SPEF, the top's SDC
 
-``make checks`` runs them all. The database of a level is its most advanced one in the build folder (``final``, ``route``, ``cts`` or ``place``), and ``CHECK_BANK_DB`` or ``CHECK_TOP_DB`` can name another. Each target named ``-negative`` repeats the failure on the broken input and passes only if the check fails.
+``make checks`` runs them all. ``make check-stale-fill-negative`` shows the bench's fill port check failing when the L2 model answers requests from before a core reset, which the integrator must prevent (plan, section Integration). The database of a level is its most advanced one in the build folder (``final``, ``route``, ``cts`` or ``place``), and ``CHECK_BANK_DB`` or ``CHECK_TOP_DB`` can name another. Each target named ``-negative`` repeats the failure on the broken input and passes only if the check fails.
 
 Four-state reset
 ================

@@ -35,7 +35,7 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R4
      - Line {0,12} is requested, ``rst_n`` pulses, a new miss reallocates {0,12}, and the old fill is written as the new line's data.
      - serious
-     - ``rst_n`` also resets the L2 crossbar's port for this cache (interface note). Fills for lines that are not pending are dropped.
+     - Fills for lines that are not pending are dropped. The first fix relied on ``rst_n`` resetting the L2 crossbar's port, which the cluster does not provide, and R12 replaces it with a condition on the integrator.
      - bench run core_reset (the L2 model discards responses at reset, plus a directed spurious fill)
      - passed: core_reset run (signoff bench, commit 46b4a68)
    * - R5
@@ -80,3 +80,21 @@ The plan was reviewed before design work against the requirements alone, by read
      - Those pins sit at the east end of the inner edge, about 720 ps.
      - top placed timing and the flat timing script
      - partly: the pins sit at the east end and the top places at WNS +2.3 ps; flat timing waits for routed netlists
+   * - R12
+     - Line A is requested as line ID 0x64, and the L2, which the cluster's reset does not reach, holds the request. ``rst_n`` pulses alone for 10 cycles, and the next miss, for line B of the same set, gets 0x64 again. The L2 then answers A, and the bank writes A's data as B's. R4 assumed that ``rst_n`` resets the L2 port, which the cluster does not provide.
+     - serious
+     - A condition on the integrator, in the plan and in the interface note. The L2 port discards the answer to every request accepted before a core reset, including requests already inside the L2. The RTL is unchanged, because the two answers carry the same line ID and nothing at the port tells them apart.
+     - bench run core_reset (fill port check that every fill answers a request made since the last core reset, an L2 model that keeps its requests across the reset and discards their answers, and lines A and B above), and ``make check-stale-fill-negative``
+     - passed at both levels (signoff bench). The core_reset run leaves 162 requests inside the L2 across the reset and discards 201 answers in all. With ``+stale_fills`` the L2 model delivers them, and the run fails at the fill port check as intended.
+   * - R13
+     - Line A is cached, software changes the texture in memory, writes INVALIDATE and starts a draw that reads A. Misses stall the request stage, so the marker can wait for any time before it enters the lookup stream, and the plan did not say when a draw is sure to see the new data, nor whether the marker waits for ENABLE.
+     - serious
+     - INVALIDATE reads 1 from the write until the marker has entered the lookup stream of all four banks. Every quad accepted after the bit reads 0 misses on every line that was valid before the write. The marker is sent with ENABLE clear as well. Software polls CTRL before the draw. The RTL already behaves so.
+     - bench run invalidate (four resident lines, new L2 data, the request stage stalled by misses, CTRL polled until the bit reads 0, then the four lines requested again, once with ENABLE set and once with it cleared while the invalidate waits), reference model test
+     - passed at both levels (signoff bench)
+   * - R14
+     - ENABLE is written 0 and ``rst_n`` pulses alone. Had the core side of ENABLE taken a reset value of 1, quads that software had stopped would be accepted after the reset. After a ring reset with ENABLE clear, the plan gave no time by which requests are accepted again.
+     - minor
+     - A core reset leaves ENABLE as written, and a ring reset sets it to 1. A waiting request is accepted at the third ``clk`` edge after the ring domain's reset acts, or the fourth if the synchroniser misses the change. A ring reset lets accepted quads finish and a core reset discards them. The RTL already behaves so.
+     - bench runs core_reset (ENABLE clear through a core reset with ``req_ready`` low for 200 cycles, then traffic, and a core reset in traffic) and ring_reset (acceptance within 4 edges of a ring reset setting ENABLE, and a ring reset in traffic with misses)
+     - passed at both levels (signoff bench). The request was accepted at the third ``clk`` edge.

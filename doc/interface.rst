@@ -49,7 +49,7 @@ While the ring domain is in reset, ``ring_out_valid`` is low and ring words that
 
 The first cycle after a domain's internal reset ends is an ordinary cycle. ``req_ready`` is high in that cycle if the cache is enabled, and a request held valid across the reset is accepted at its closing edge.
 
-We rely on the L2 crossbar port of this cache being reset by the same ``rst_n``, so that no fill requested before a core reset arrives after it. A fill for a line that is not pending is dropped in any case.
+The L2 crossbar is not reset with the cache. Its port must discard the answers to requests from before a core reset, as given under L2 fill port.
 
 Scan ports are held at ``scan_en`` = 0 in functional mode. ``scan_out`` is driven low until scan chains are stitched. Chains 0 to 43 are those of the banks (bank ``b``, chain ``i`` on port ``11*b + i``), chains 44 to 55 hold the top's core-clock flops and chain 56 holds its ring-clock flops.
 
@@ -169,7 +169,9 @@ L2 fill port (north)
      - in
      - the 64-byte line, word ``w`` in bits ``[32*w+31 : 32*w]``
 
-The fill port has no ready. The cache takes a fill in every cycle if needed. A fill writes the line's data and clears its pending bit. A fill whose line is not pending, including one that arrives during or after a core reset, is dropped and changes nothing.
+The fill port has no ready. The cache takes a fill in every cycle if needed. A fill writes the line's data and clears its pending bit. A fill whose line is not pending, including one that arrives during a core reset, is dropped and changes nothing.
+
+The L2 crossbar is outside the cluster's reset, so a request taken before a core reset can still be inside the L2 when the cache restarts, and the cache may by then have given its line ID to a new request. The cache cannot tell the old answer from the new one and would write the old line's data into the new line. The integrator must therefore make the L2 port of this cache discard the answer to every request whose transfer completed before ``rst_n`` last rose, including requests that were already inside the L2 at the reset. Every fill must name a line ID that has been requested since the last core reset and not yet filled.
 
 Register ring (south)
 =====================
@@ -230,13 +232,13 @@ A request whose hop count is not zero leaves with the count less one and its dat
      - 0 ENABLE
      - read, write
      - 1
-     - requests are accepted while set
+     - requests are accepted while set. A ring reset sets it, and a core reset leaves it unchanged.
    * -
      -
      - 1 INVALIDATE
      - read, write 1
      - 0
-     - writing 1 starts invalidate-all; reads 1 until the marker has entered the lookup stream
+     - writing 1 starts invalidate-all, and the bit reads 1 from the write until the marker has entered the lookup stream of all four banks
    * -
      -
      - 2 SNAPSHOT
@@ -278,12 +280,14 @@ Unlisted bits and addresses read zero and ignore writes. Writing 0 to INVALIDATE
 
 The hit and miss counters are 32 bits wide, in the core domain, and wrap. Each valid slot of each accepted quad adds one to exactly one of them when its lookup completes: the hit counter if the line was valid (pending or not), the miss counter if a line was allocated. Invalidate markers count nothing. A snapshot copies both counters at the same edge. A read of a counter register while a snapshot is in progress, or while the core domain is in reset, returns an undefined value.
 
-ENABLE is seen by the core domain within 4 ``clk`` cycles of the write's data word arriving. Clearing it stops acceptance only. Quads already accepted complete and leave, and fills are still taken.
+ENABLE is seen by the core domain within 4 ``clk`` cycles of the write's data word arriving. Clearing it stops acceptance only. Quads already accepted complete and leave, fills are still taken, and a pending invalidate marker is still sent.
 
 Invalidate-all
 --------------
 
-The core domain sends an invalidate marker into the lookup stream, between two quads, in a cycle in which no quad is accepted. Every quad accepted before the marker is looked up against the line state from before it. The marker clears the valid bit of every line in every bank. Lines that are pending or held by quads keep their data, pending bit and count, and still serve the quads that looked them up before the marker, and their fills are still written. Every quad accepted after INVALIDATE reads back as 0 misses on every line, and each such miss makes a new L2 request.
+The core domain sends an invalidate marker into the lookup stream, between two quads, in a cycle in which no quad is accepted. Every quad accepted before the marker is looked up against the line state from before it. The marker clears the valid bit of every line in every bank. Lines that are pending or held by quads keep their data, pending bit and count, and still serve the quads that looked them up before the marker, and their fills are still written.
+
+The marker needs a lookup credit in every bank. While misses stall the request stage it waits with the quads, so the time from the write to the marker has no bound. INVALIDATE reads 1 from the write until the marker has entered the lookup stream of all four banks. Software that has changed memory polls CTRL until INVALIDATE reads 0 before it starts a draw that must see the new data. Every quad accepted after that read misses on every line that was valid before the write, and each such miss makes a new L2 request. The marker is sent whether ENABLE is set or not.
 
 Crossings and partial resets
 ----------------------------
@@ -292,7 +296,9 @@ The ring-to-core requests (invalidate and snapshot) and their acknowledgements r
 
 - A core reset drops a request in progress. INVALIDATE and SNAPSHOT read 0 once the ring domain has seen the core reset, and the request is not applied after the core reset ends. Its effect is covered by the reset, which invalidates every line and clears the counters.
 - A ring reset clears INVALIDATE and SNAPSHOT. A request in progress may or may not be applied. No request is applied that was not written, and none is applied twice.
-- ENABLE returns to 1 at a ring reset.
+- ENABLE returns to 1 at the first ``ring_clk`` edge at which the ring domain's reset acts, which is the fourth after ``ring_rst_n`` falls, give or take one. It reaches the request stage through a two-stage synchroniser, so a waiting request is accepted at the third ``clk`` edge after that ``ring_clk`` edge, or at the fourth if the first stage misses the change.
+- ENABLE is held in the ring domain, so a core reset leaves it as software last wrote it. With ENABLE clear, ``req_ready`` stays low after a core reset until ENABLE is written 1.
+- Whatever ENABLE holds, a ring reset lets the accepted quads finish and a core reset discards them.
 
 Ordering cases
 ==============
@@ -322,8 +328,18 @@ Ordering cases
      - dropped
    * - core reset alone
      - quads in flight are discarded; the ring domain runs on and its ENABLE holds
+   * - core reset alone with ENABLE clear
+     - ``req_ready`` stays low after the reset until ENABLE is written 1
    * - ring reset alone
      - ring registers return to reset; quads in flight and traffic continue
+   * - ring reset alone with ENABLE clear
+     - ENABLE returns to 1, and a waiting request is accepted within 4 ``clk`` cycles of the ring domain's reset acting
+   * - invalidate while misses stall the request stage
+     - INVALIDATE reads 1 until the marker is in the lookup stream, and quads accepted after it reads 0 miss on every line that was valid before the write
+   * - invalidate with ENABLE clear
+     - the marker is still sent, and INVALIDATE reads 0 once it is in the stream
+   * - L2 answer to a request from before a core reset
+     - discarded by the L2 port, because the cache would write it into a new line that holds the same line ID
    * - first access after each reset
      - accepted in the first cycle that ``req_ready`` is high, served normally
 

@@ -20,7 +20,7 @@ Line protocol model
 
 Every address carries a data version modulo 3 that changes only at an invalidate. A quad records the version of its address at lookup, and a fill carries the version of its request, so stale data and data of another address are both seen at the read.
 
-A message that the state does not expect is an error. A request for a line ID that already has one outstanding, a fill for a line that is not pending and a fill whose address differs from the line's tag all fail. The design drops a fill for a line that is not pending, but with the L2 port reset by ``rst_n`` such a fill cannot arrive, so the model treats it as a fault.
+A message that the state does not expect is an error. A request for a line ID that already has one outstanding, a fill for a line that is not pending and a fill whose address differs from the line's tag all fail. The design drops a fill for a line that is not pending, and the L2 port must discard every answer to a request from before a core reset (plan, section Integration), so such a fill cannot arrive and the model treats it as a fault.
 
 Pipeline model
 ==============
@@ -147,7 +147,7 @@ Neither model found a hazard in the plan at this size. One trace from the pipeli
      - a fill in the fill register blocks issue of a head quad that uses that bank in that cycle
      - ``murphi_fill_read_collision.txt``
    * - a core reset with a request outstanding, then a miss that reallocates the same line ID
-     - ``rst_n`` resets the L2 crossbar port, and a fill for a line that is not pending is dropped
+     - the L2 port discards every answer to a request from before a core reset, and a fill for a line that is not pending is dropped
      - ``murphi_reset_outstanding_fill.txt``
 
 The count bound also follows from the ownership check. A line's count never exceeds the number of FIFO entries, so the 7-bit count covers the 64-entry FIFO.

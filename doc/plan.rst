@@ -111,6 +111,16 @@ Resets
 
 Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Each domain's reset is synchronised once (``texel_sync``) and then passes one distribution register in the top and one in each bank, so both levels enter and leave reset at the same edge. ``texel_clock_gate`` opens for its enable, for ``scan_en`` and during reset, so that reset reaches flops behind a closed gate.
 
+Each domain can be reset alone. ENABLE and the other ring registers are in the ring domain, so a core reset leaves ENABLE as software last wrote it and a ring reset sets it to 1. A ring reset lets the accepted quads finish, and a core reset discards them, whatever ENABLE holds. After a ring reset the core domain sees ENABLE through its two-stage synchroniser, within the bound given in the interface note.
+
+Integration
+===========
+
+The cache needs two things from the cluster around it.
+
+- The L2 crossbar is not reset with the cluster, so its port for this cache must discard the answer to every request accepted before a core reset, including requests already inside the L2. Such an answer could otherwise reach a line that has since been given the same line ID, and the bank would write the old line's data into it. The cache cannot detect this, so the testbench checks at the fill port that every fill answers a request made since the last core reset.
+- Software that changes texture memory writes INVALIDATE and polls CTRL until the bit reads 0 before it starts a draw that must see the new data. While misses stall the request stage the wait has no fixed bound.
+
 Memories
 ========
 
@@ -207,6 +217,9 @@ Power
 - Top: M8 and M9 straps from the bumps. M6 and M8 both run east to west, so M7 straps over every bank cross both and carry the vias from M8 down onto the bank's M6 pins. The top's own regions have M1 and M2 rails with M5 and M6 straps.
 - Signals use M1 to M6 in the bank and M1 to M7 at the top.
 - The static IR-drop limit of 3% is shared as 1.0% to the bank and 2.0% to the top, because the drops add. The top is fed from VDD and VSS bumps on M9, each rail on a 50 um grid, offset by half a pitch. Data RAMs count 5 mW each and FIFO RAMs 2 mW each.
+- The bank's drop is measured from its M6 pins, with its own workload power and its two data RAMs at 5 mW each.
+- At the top, each bank is a macro whose cells and RAMs are not instances there. Its current must still cross the top's M7 to M9 grid, so each bank instance counts with the total power of the bank's own sign-off run (data RAMs included), drawn at its M6 pins. Without that run the top's IR check has no load for 104,000 of the cells, so the top is not signed off without it.
+- Each bump is modelled as three feed points on its M9 strap, 6 um apart, since a 16 um pad covers about that much strap. The points are generated from the power grid's database (``scripts/bump_sources.tcl``, make target ``bump-sources``).
 
 Scan
 ====

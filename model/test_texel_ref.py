@@ -1,6 +1,6 @@
 import pytest
 
-from texel_ref import (CacheState, Invalidate, Request, expected_l2_requests, expected_quad,
+from texel_ref import (NUM_WAYS, CacheState, Invalidate, Request, expected_l2_requests, expected_quad,
                        expected_stream, line_id)
 
 
@@ -74,11 +74,11 @@ def test_one_request_per_allocation():
 
 
 def test_lowest_zero_count_way_is_taken():
-    # four tags in bank 0, set 0
-    addrs = [0x000, 0x040, 0x080, 0x0C0]
+    # one tag a way in bank 0, set 0
+    addrs = [0x040 * way for way in range(NUM_WAYS)]
     stream = [quad([addr, None, None, None], [0] * 16, [0] * 16) for addr in addrs]
     ids = [entry[1] for entry in expected_l2_requests(stream)]
-    assert ids == [line_id(0, way) for way in range(4)]
+    assert ids == [line_id(0, way) for way in range(NUM_WAYS)]
 
 
 def test_released_way_is_reused():
@@ -91,7 +91,7 @@ def test_released_way_is_reused():
 
 
 def test_full_set_stalls():
-    addrs = [0x000, 0x040, 0x080, 0x0C0, 0x100]
+    addrs = [0x040 * way for way in range(NUM_WAYS + 1)]
     stream = [quad([addr, None, None, None], [0] * 16, [0] * 16) for addr in addrs]
     with pytest.raises(RuntimeError):
         expected_l2_requests(stream)
@@ -101,6 +101,19 @@ def test_invalidate_makes_new_requests():
     line = quad([0x41, None, None, None], [0] * 16, [0] * 16)
     requests = expected_l2_requests([line, Invalidate(), line])
     assert requests == [(0x41, line_id(0x41, 0)), "invalidate", (0x41, line_id(0x41, 1))]
+
+
+def test_every_line_valid_before_invalidate_misses_after_it():
+    # one line in each bank, and the bank 3 line still pending at the marker
+    lines = [0x040, 0x081, 0x0C2, 0x103]
+    draw = quad(lines, [t % 4 for t in range(16)], [0] * 16)
+    state = CacheState()
+    assert len(expected_l2_requests([draw, draw], state)) == 4
+    for addr in lines[:3]:
+        assert state.fill(line_id(addr, 0))
+    requests = expected_l2_requests([Invalidate(), draw], state)
+    assert requests[0] == "invalidate"
+    assert sorted(requests[1:]) == sorted((addr, line_id(addr, 1)) for addr in lines)
 
 
 def test_held_line_survives_invalidate():
@@ -114,7 +127,7 @@ def test_held_line_survives_invalidate():
 
 def test_fill_for_idle_line_is_dropped():
     state = CacheState()
-    assert not state.fill(line_id(0x41, 3))
+    assert not state.fill(line_id(0x41, NUM_WAYS - 1))
 
 
 def test_second_slot_in_bank_is_not_looked_up():

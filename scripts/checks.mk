@@ -7,7 +7,8 @@ CHECK_TOP_DIR  := $(BUILD)/texel_cache
 
 .PHONY: checks check-reset check-scan-bank check-scan-top check-size-bank check-size-top \
         check-flat-timing check-flat-timing-placed \
-        check-reset-negative check-scan-negative check-size-negative check-flat-timing-negative
+        check-reset-negative check-scan-negative check-size-negative check-flat-timing-negative \
+        check-stale-fill-negative
 
 checks: check-reset check-scan-bank check-scan-top check-size-bank check-size-top check-flat-timing
 
@@ -122,3 +123,24 @@ check-flat-timing-negative: $(BANK_LIB)/.unpacked
 	    > $(CHECK_DIR)/flat_missing.log 2>&1
 	cat $(CHECK_DIR)/flat_missing.log
 	grep -q "^flat timing: no file" $(CHECK_DIR)/flat_missing.log
+
+# STALE L2 ANSWER
+# With +stale_fills the bench's L2 model answers requests from before a core reset, which the L2 port must
+# discard. The core_reset run passes without it and must fail at the fill port check with it.
+# The bench exits 0 whatever its verdict, so its last line is judged.
+STALE_DIR    := $(CHECK_DIR)/stale_fill
+BENCH_JOBS   ?= 2
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+check-stale-fill-negative:
+	rm -rf $(STALE_DIR)
+	mkdir -p $(STALE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(STALE_DIR)/obj --top-module texel_cache_tb -o bench \
+	    scripts/clock_gate_model.v $(BENCH_SOURCES) > $(STALE_DIR)/build.log 2>&1
+	$(STALE_DIR)/obj/bench +verilator+seed+1 +test=core_reset +period_ns=0.943 > $(STALE_DIR)/clean.log 2>&1
+	test "$$(grep -v '^- ' $(STALE_DIR)/clean.log | tail -1)" = "BENCH PASS"
+	$(STALE_DIR)/obj/bench +verilator+seed+1 +test=core_reset +stale_fills +period_ns=0.943 > $(STALE_DIR)/stale.log 2>&1
+	grep -m 3 "which no request since the last core reset awaits" $(STALE_DIR)/stale.log
+	test "$$(grep -v '^- ' $(STALE_DIR)/stale.log | tail -1)" = "BENCH FAIL"

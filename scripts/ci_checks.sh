@@ -30,6 +30,9 @@ step top_function signoff run signoff/texel_cache.toml --only ${TOP_GROUPS:-lock
 step reset_check make check-reset
 step reset_check_negative make check-reset-negative
 
+# STALE L2 ANSWER ACROSS A CORE RESET, SEEN TO FAIL THE BENCH'S FILL PORT CHECK
+step stale_fill_negative make check-stale-fill-negative
+
 # REFERENCE MODEL
 step reference_model python3 -m pytest -q model
 

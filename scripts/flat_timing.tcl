@@ -48,6 +48,15 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -digits 1 -fields {slew cap}
 report_checks -path_delay min -digits 1 -fields {slew cap}
 
+# CLOCK TREE ACROSS THE LEVELS
+# Insertion delay and skew over every register of both levels, which each level's own figures
+# leave out.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    report_clock_latency -include_internal_latency -digits 1
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set result [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]

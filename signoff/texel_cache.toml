@@ -1,4 +1,4 @@
-include = "signoff/texel_cache.limits.toml"
+include = ["signoff/texel_cache.limits.toml", "signoff/texel_cache.bumps.toml"]
 design = "design.json"
 # The top takes a few times the default tool time-outs at this size.
 patience = 3

@@ -166,6 +166,9 @@ module texel_cache_tb;
   logic [63:0] tex_sideband_held;
   bit          req_taken = 0;
 
+  bit          fill_awaited[logic [7:0]];   // line IDs requested since the last core reset and not yet filled
+  int unsigned stray_fills = 0;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 60)
@@ -178,8 +181,9 @@ module texel_cache_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    $display("SUMMARY test %s: %0d quads checked, %0d L2 requests, %0d ring words, %0d warnings, %0d errors",
-             test, quads_checked, u_l2.total_requests, u_ring.words_out, warnings, total_errors());
+    $display("SUMMARY test %s: %0d quads checked, %0d L2 requests, %0d stale answers discarded, %0d stray fills, %0d ring words, %0d warnings, %0d errors",
+             test, quads_checked, u_l2.total_requests, u_l2.discarded, stray_fills, u_ring.words_out, warnings,
+             total_errors());
     if (total_errors() == 0)
       $display("BENCH PASS");
     else
@@ -295,6 +299,23 @@ module texel_cache_tb;
         window_start = -1;
       end
     end
+  end
+
+  // FILL PORT
+  // The L2 port discards the answer to every request accepted before a core reset, so a fill must name a line
+  // ID requested since then and not yet filled. Directed stray fills are exempt.
+  always @(posedge clk) begin
+    if (fill_valid && u_l2.fill_injected) begin
+      stray_fills++;
+    end else if (fill_valid) begin
+      assert (fill_awaited.exists(fill_line_id))
+      else fail($sformatf("fill for line %h, which no request since the last core reset awaits", fill_line_id));
+      fill_awaited.delete(fill_line_id);
+    end
+    if (!rst_n)
+      fill_awaited.delete();
+    else if (l2req_valid && l2req_ready)
+      fill_awaited[l2req_line_id] = 1;
   end
 
   // REQUEST AND TEXEL DRIVERS
@@ -1038,7 +1059,82 @@ module texel_cache_tb;
 
     invalidate_without_credit();
     replay_release_before_read();
+    invalidate_while_stalled(0);
+    invalidate_while_stalled(1);
     finish_test();
+  endtask
+
+  // INVALIDATE BEHIND A STALLED REQUEST STAGE
+  // The texture changes in memory while four lines are cached, and INVALIDATE is written while misses stall the
+  // request stage. The bit must read 1 until the marker is in the lookup stream, and the first draw after it
+  // reads 0 must fetch every line again with the new data. The second pass clears ENABLE while the invalidate
+  // waits, and the marker must still go.
+  task automatic invalidate_while_stalled(bit disabled);
+    logic [39:0] resident[4];
+    logic [39:0] lines[4];
+    logic [15:0] value;
+    int unsigned counts[4];
+    int unsigned requests_before;
+    int          tries;
+    longint      tag;
+    tag = disabled ? 64'h5600 : 64'h5500;
+    for (int b = 0; b < 4; b++)
+      resident[b] = line_address(b, 6 + b, tag);
+    void'(offer_lines(4'hF, resident));
+    drain();
+
+    // New texture data in memory
+    u_l2.epoch = u_l2.epoch + 1;
+    epoch_first = u_l2.epoch;
+    epoch_last = u_l2.epoch;
+
+    // Three quads pin set 11 of bank 0 and the six behind them wait for a way
+    requests_before = u_l2.total_requests;
+    for (int n = 0; n < WAYS + 6; n++) begin
+      lines[0] = line_address(0, 11, tag + 16 + n);
+      u_l2.held[lines[0]] = 1;
+      void'(offer_lines(4'b0001, lines));
+    end
+    wait_requests(requests_before + WAYS, "stalling the request stage");
+    idle(40);
+    if (req_ready)
+      fail("req_ready high with the request stage stalled");
+
+    u_ring.write(CTRL, ENABLE | INVALIDATE);
+    if (disabled)
+      disable_requests();
+    repeat (5) begin
+      u_ring.read(CTRL, value);
+      if ((value & INVALIDATE) == 0)
+        fail("INVALIDATE reads 0 while the request stage is stalled");
+    end
+
+    u_l2.held.delete();
+    tries = 0;
+    do begin
+      u_ring.read(CTRL, value);
+      tries++;
+    end while ((value & INVALIDATE) != 0 && tries < 20);
+    if ((value & INVALIDATE) != 0)
+      fail($sformatf("INVALIDATE still reads 1 %0d reads after the stall was released, ENABLE %0d", tries, !disabled));
+    if ((value & ENABLE) != (disabled ? 16'h0000 : ENABLE))
+      fail($sformatf("CTRL reads %h after the invalidate", value));
+
+    // The first draw after the bit reads 0
+    u_l2.forget_lines();
+    for (int b = 0; b < 4; b++)
+      counts[b] = u_l2.count_for(resident[b]);
+    void'(offer_lines(4'hF, resident));
+    if (disabled)
+      enable_requests();
+    drain();
+    for (int b = 0; b < 4; b++)
+      if (u_l2.count_for(resident[b]) == counts[b])
+        fail($sformatf("line %h, valid before the invalidate, hit after INVALIDATE read 0 with ENABLE %0d",
+                       resident[b], !disabled));
+      else if (u_l2.count_for(resident[b]) != counts[b] + 1)
+        fail($sformatf("line %h requested %0d times by one quad after the invalidate", resident[b],
+                       u_l2.count_for(resident[b]) - counts[b]));
   endtask
 
   // The marker needs a lookup credit in every bank, so INVALIDATE must read 1 while bank 0 has none
@@ -1144,6 +1240,7 @@ module texel_cache_tb;
     bit          polling;
     bit          saw_not_ready;
     logic [15:0] value;
+    int unsigned stale;
     base = 64'h6000;
     u_l2.delay_min = 4;
     u_l2.delay_max = 20;
@@ -1186,6 +1283,7 @@ module texel_cache_tb;
             u_l2.inject_fill(8'h45, {16{32'hDEAD_BEEF}});
           end
         join
+        stale = u_l2.stale_count();
         tex_ready_pct = 100;
         u_l2.delay_min = 4;
         u_l2.delay_max = 30;
@@ -1195,6 +1293,10 @@ module texel_cache_tb;
     join
     if (!saw_not_ready)
       fail("STATUS never read 0 during a 120-cycle core reset");
+    if (stale == 0)
+      fail("no L2 request was left inside the L2 across the core reset");
+    else
+      $display("note: %0d L2 requests inside the L2 across the core reset", stale);
     if (first_accept_edge != 4)
       fail($sformatf("request held across the reset was accepted at edge %0d after release, expected 4", first_accept_edge));
     ring_expect(STATUS, 16'h0001, "STATUS after the core reset");
@@ -1244,7 +1346,85 @@ module texel_cache_tb;
     drain();
 
     replay_reset_outstanding_fill();
+    stale_answer_across_reset();
+    enable_across_core_reset();
+    traffic_through_core_reset();
+    if (u_l2.stale_count() != 0)
+      fail($sformatf("%0d requests from before a core reset still inside the L2", u_l2.stale_count()));
     finish_test();
+  endtask
+
+  // STALE L2 ANSWER
+  // Line A's request is held inside the L2 across a 10-cycle core reset, and line B of the same set then gets
+  // A's line ID. The L2 answers A after that, and its port must discard the answer. With +stale_fills the L2
+  // model delivers it, and the fill port check must fail.
+  task automatic stale_answer_across_reset();
+    logic [39:0] old_line;
+    logic [39:0] new_line;
+    int unsigned discarded_before;
+    old_line = line_address(1, 9, 64'h6800);
+    new_line = line_address(1, 9, 64'h6801);
+    u_l2.held[old_line] = 1;
+    u_l2.held[new_line] = 1;
+    u_l2.expected_id[old_line] = line_id(1, 9, 0);
+    void'(offer(single_line_quad(old_line, 0)));
+    wait_requests(u_l2.total_requests + 1, "request for line A");
+    check_expected_ids("line A before the reset");
+    idle(5);
+
+    core_reset(10);
+    u_l2.expected_id[new_line] = line_id(1, 9, 0);
+    void'(offer(single_line_quad(new_line, 1)));
+    wait_requests(u_l2.total_requests + 1, "request for line B");
+    check_expected_ids("line B after the reset");
+
+    discarded_before = u_l2.discarded;
+    u_l2.send_fill(old_line);
+    idle(10);
+    u_l2.held.delete();
+    drain();
+    if (!u_l2.deliver_stale && u_l2.discarded != discarded_before + 1)
+      fail("the L2 answer to line A from before the reset was not discarded");
+  endtask
+
+  // ENABLE ACROSS A CORE RESET
+  // ENABLE lives in the ring domain, so a core reset must leave it clear.
+  task automatic enable_across_core_reset();
+    int unsigned accepted;
+    int          ready_edges;
+    disable_requests();
+    offer_random(20, 64'h6900, 1, 16, 100, 2);
+    core_reset(10);
+    accepted = next_id;
+    ready_edges = 0;
+    repeat (200) begin
+      @(negedge clk);
+      if (req_ready)
+        ready_edges++;
+    end
+    if (ready_edges != 0 || next_id != accepted)
+      fail($sformatf("req_ready high in %0d of 200 cycles after a core reset with ENABLE clear", ready_edges));
+    ring_expect(CTRL, 16'h0000, "CTRL after a core reset with ENABLE clear");
+    enable_requests();
+    drain();
+  endtask
+
+  // TRAFFIC THROUGH A SHORT CORE RESET
+  // The quads in flight are discarded, and the quads accepted after the reset must all leave with ENABLE still set.
+  task automatic traffic_through_core_reset();
+    int unsigned accepted;
+    u_l2.delay_min = 10;
+    u_l2.delay_max = 60;
+    offer_random(300, 64'h6A00, 2, 16, 100, 2);
+    idle(120);
+    core_reset(10);
+    accepted = next_id;
+    ring_expect(CTRL, ENABLE, "CTRL after a core reset in traffic");
+    drain();
+    if (next_id - accepted < 100)
+      fail($sformatf("only %0d quads accepted after a core reset in traffic", next_id - accepted));
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
   endtask
 
   // CASE murphi_reset_outstanding_fill
@@ -1281,6 +1461,8 @@ module texel_cache_tb;
     longint      base;
     int unsigned requests_before;
     int unsigned accepted;
+    int          resume_edges;
+    longint      enable_cycle;
     base = 64'h7000;
     u_l2.delay_min = 4;
     u_l2.delay_max = 30;
@@ -1304,21 +1486,37 @@ module texel_cache_tb;
     if (u_l2.requests != requests_before)
       fail($sformatf("%0d L2 requests for resident lines around the ring reset", u_l2.requests - requests_before));
 
-    // A ring reset sets ENABLE again
+    // A ring reset sets ENABLE again. The ring domain's reset acts at the fourth ring_clk edge after the port
+    // falls, and the core must accept within 4 cycles of that edge.
     offer_random(300, base, 2, 16, 100, 2);
     idle(30);
     disable_requests();
     idle(100);
     accepted = next_id;
-    enable_off = 0;
-    ring_reset(6);
-    repeat (200) begin
-      if (next_id != accepted)
-        break;
-      @(posedge clk);
-    end
-    if (next_id == accepted)
+    fork
+      ring_reset(6);
+      begin
+        wait (!ring_rst_n);
+        repeat (4) @(posedge ring_clk);
+        enable_off = 0;
+        enable_cycle = cycle;
+        repeat (200) begin
+          if (next_id != accepted)
+            break;
+          @(negedge clk);
+        end
+      end
+    join
+    if (next_id == accepted) begin
       fail("requests not accepted again after a ring reset");
+    end else begin
+      // Edges after the ring_clk edge that set ENABLE, counting the accepting edge
+      resume_edges = int'(accepted_at[accepted] - enable_cycle) + 1;
+      if (resume_edges > 4)
+        fail($sformatf("request accepted at clk edge %0d after a ring reset set ENABLE, limit 4", resume_edges));
+      else
+        $display("note: request accepted at clk edge %0d after a ring reset set ENABLE", resume_edges);
+    end
     ring_expect(CTRL, ENABLE, "CTRL after a ring reset with ENABLE clear");
     drain();
 
@@ -1328,6 +1526,20 @@ module texel_cache_tb;
     ring_expect(CTRL, ENABLE, "CTRL after a ring reset during SNAPSHOT");
     if (u_l2.requests != requests_before)
       fail($sformatf("%0d L2 requests for resident lines after the ring resets", u_l2.requests - requests_before));
+
+    // Ring reset alone in traffic with misses, which must all complete
+    u_l2.delay_min = 10;
+    u_l2.delay_max = 60;
+    offer_random(300, base + 16, 3, 16, 100, 2);
+    idle(60);
+    accepted = next_id;
+    ring_reset(6);
+    idle(20);
+    if (next_id - accepted < 10)
+      fail($sformatf("only %0d quads accepted across a ring reset in traffic", next_id - accepted));
+    drain();
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
 
     finish_test();
   endtask

@@ -18,6 +18,7 @@ module texel_l2_model (
     logic [39:0] addr;
     int unsigned epoch;
     longint      due;
+    bit          stale;           // accepted before the last core reset
   } fetch_t;
 
   typedef struct {
@@ -35,6 +36,7 @@ module texel_l2_model (
   bit          hold = 0;          // keep every fill back
   bit          track_lines = 1;   // off while an invalidate may fall between two requests
   bit          held[logic [39:0]];          // fills kept back for these addresses
+  bit          deliver_stale = 0; // answer requests from before a core reset, which breaks the port rule
   logic [7:0]  expected_id[logic [39:0]];   // line ID that the next request for an address must carry
 
   // STATE AND RECORDS
@@ -42,6 +44,7 @@ module texel_l2_model (
   int          errors = 0;
   int unsigned requests = 0;      // since the last core reset
   int unsigned total_requests = 0;
+  int unsigned discarded = 0;     // responses dropped because their request came before a core reset
   fetch_t      outstanding[$];
   request_t    log[$];
   int unsigned request_count[logic [39:0]];
@@ -52,6 +55,7 @@ module texel_l2_model (
   logic [39:0] held_by[logic [7:0]];
 
   bit          inject_now = 0;
+  bit          fill_injected = 0; // the fill on the port is a directed stray one
   logic [7:0]  inject_id;
   logic [511:0] inject_data;
 
@@ -65,6 +69,7 @@ module texel_l2_model (
   initial begin
     l2req_ready = 0;
     fill_valid = 0;
+    deliver_stale = $test$plusargs("stale_fills");
   end
 
   function automatic void fail(string text);
@@ -87,6 +92,14 @@ module texel_l2_model (
       if (outstanding[i].addr == addr)
         return 1;
     return 0;
+  endfunction
+
+  function automatic int unsigned stale_count();
+    int unsigned n = 0;
+    foreach (outstanding[i])
+      if (outstanding[i].stale)
+        n++;
+    return n;
   endfunction
 
   task automatic inject_fill(logic [7:0] line_id, logic [511:0] data);
@@ -131,8 +144,20 @@ module texel_l2_model (
     stalled_addr <= l2req_addr;
     stalled_id <= l2req_line_id;
 
+    // The L2 is not reset with the core. Requests inside it stay until they are due, and are then
+    // discarded at the port.
     if (!rst_n) begin
-      outstanding.delete();
+      foreach (outstanding[i])
+        outstanding[i].stale = 1;
+      if (l2req_valid && l2req_ready) begin
+        fetch_t f;
+        f.line_id = l2req_line_id;
+        f.addr = l2req_addr;
+        f.epoch = epoch;
+        f.due = cycle + $urandom_range(delay_max, delay_min);
+        f.stale = 1;
+        outstanding.push_back(f);
+      end
       forget_lines();
       requests <= 0;
     end else if (l2req_valid && l2req_ready) begin
@@ -152,7 +177,7 @@ module texel_l2_model (
       if (!referenced.exists(l2req_addr))
         fail($sformatf("request for address %h that no accepted quad uses", l2req_addr));
       foreach (outstanding[i])
-        if (outstanding[i].line_id == l2req_line_id)
+        if (!outstanding[i].stale && outstanding[i].line_id == l2req_line_id)
           fail($sformatf("line ID %h requested again (addr %h) while its fill for %h is outstanding",
                          l2req_line_id, l2req_addr, outstanding[i].addr));
       if (track_lines && holder_of.exists(l2req_addr))
@@ -169,6 +194,7 @@ module texel_l2_model (
       f.addr = l2req_addr;
       f.epoch = epoch;
       f.due = cycle + $urandom_range(delay_max, delay_min);
+      f.stale = 0;
       outstanding.push_back(f);
       r.cycle = cycle;
       r.addr = l2req_addr;
@@ -181,6 +207,17 @@ module texel_l2_model (
   end
 
   // FILL SIDE
+  task automatic answer(int pick);
+    if (outstanding[pick].stale && !deliver_stale) begin
+      discarded++;
+    end else begin
+      fill_valid <= 1;
+      fill_line_id <= outstanding[pick].line_id;
+      fill_data <= line_data(outstanding[pick].addr, outstanding[pick].epoch);
+    end
+    outstanding.delete(pick);
+  endtask
+
   always @(negedge clk) begin
     if (ready_low > 0) begin
       l2req_ready <= 0;
@@ -190,10 +227,12 @@ module texel_l2_model (
     end
 
     fill_valid <= 0;
+    fill_injected <= 0;
     fill_line_id <= 8'($urandom);
     fill_data <= {16{$urandom}};
     if (inject_now) begin
       fill_valid <= 1;
+      fill_injected <= 1;
       fill_line_id <= inject_id;
       fill_data <= inject_data;
       inject_now = 0;
@@ -203,14 +242,10 @@ module texel_l2_model (
       foreach (outstanding[i])
         if (pick < 0 && outstanding[i].addr == send_addr[0])
           pick = i;
-      if (pick < 0) begin
+      if (pick < 0)
         fail($sformatf("fill for %h was gone when it was due", send_addr[0]));
-      end else begin
-        fill_valid <= 1;
-        fill_line_id <= outstanding[pick].line_id;
-        fill_data <= line_data(outstanding[pick].addr, outstanding[pick].epoch);
-        outstanding.delete(pick);
-      end
+      else
+        answer(pick);
       void'(send_addr.pop_front());
       void'(send_cycle.pop_front());
     end else if (rst_n && !hold) begin
@@ -222,10 +257,7 @@ module texel_l2_model (
       if (ready.size() > 0) begin
         int pick;
         pick = ready[$urandom_range(ready.size() - 1)];
-        fill_valid <= 1;
-        fill_line_id <= outstanding[pick].line_id;
-        fill_data <= line_data(outstanding[pick].addr, outstanding[pick].epoch);
-        outstanding.delete(pick);
+        answer(pick);
       end
     end
   end
