@@ -1,3 +1,4 @@
+set ::env(FLOW_CORNERS) "SS FF"
 source $::env(FLOW_DIR)/texel_bank/setup.tcl
 read_db $::env(BUILD_DIR)/route.odb
 
@@ -53,3 +54,23 @@ require_supply_nets
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD_DIR)/final.v
+
+# EXTRACTION AND FINAL TIMING
+# The SPEF is part of the hand-off. Each corner reads it again, since one read serves one corner.
+set report_dir $::env(BUILD_DIR)/reports
+set ::clock_tree_built 1
+read_strict_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/final_drv.rpt
+puts "final, extracted:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
