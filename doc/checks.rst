@@ -91,7 +91,7 @@ Size, Vt and ECO
      - limit
    * - utilisation
      - standard cells and taps plus macros, over the core area
-     - 40 to 50% for ``texel_bank``, reported for the top
+     - 48 to 52% for ``texel_bank`` (50% within 2 points, as the plan gives), reported for the top
    * - SLVT share
      - cells ending in ``_SL`` over standard cells without taps
      - at most 25%

@@ -15,3 +15,9 @@ bank_a0_route,e1a1d1f,texel_bank,global_route,-52.0,-165.6,-17.4,45,,33632,4255.
 bank_a0_route,e1a1d1f,texel_bank,global_route,-22.6,-10057.6,-1.7,0,,33691,,15% reserve; repaired and routed globally afresh; figures from global-route parasitics
 bank_a0_route,e1a1d1f,texel_bank,detailed_route,,,,0,20083,33691,,stopped in the second pass (16916 at 40% of the die); no route.odb
 top_a0_route,b90aa35,texel_cache,global_route,,,,,,35640,4974,"stopped after 40 minutes in the router's second round of extra iterations; overflow not reported"
+top_a0_cts,working tree,texel_cache,synthesis,,,,,,17405,2697.0,bus ports kept whole
+top_a0_cts,working tree,texel_cache,place,0.8,0.0,,,,29072,,"SS placement parasitics; fill pair buffers above their pins (168 added); SLVT 2.7%; utilisation 66%"
+top_a0_cts,working tree,texel_cache,cts,-59.1,-1177.5,2.4,,,33755,5176.8,"gates and bank pins hung to the mean; 3506 hold buffers (4.9% of cell area); skew 121.2 ps SS and 91.6 ps FF; worst clock slew 187.5 ps at u_bank0/clk; SLVT 5.0%"
+top_a0_cts,working tree,texel_cache,cts,-35.4,-146.1,4.3,,,33731,5175.1,"gates and free leaves hung to the mean, bank pins kept, gates held by enable slack; 3482 hold buffers (4.9%); skew 140.6 ps SS and 77.8 ps FF; worst clock slew 101.6 ps; SLVT 4.5%"
+top_a0_cts,working tree,texel_cache,cts,-35.4,-146.1,4.3,,,33750,5177.3,"as before with the largest clock buffers split; worst clock slew 76.6 ps; SLVT 4.8%; utilisation 66%"
+top_a0_cts,working tree,texel_cache,global_route,,,,357534,,33750,5177.3,"overflow with no extra iteration and M8 given to the router without tracks; the stage on the previous tree was stopped in its second round of extra iterations after 27 minutes"

@@ -366,9 +366,14 @@ def write_bench(path, top, chains, clocks):
     lines.append("")
     connections = [f"  .{clock}(clock)" for clock in clocks]
     connections.append("  .scan_en(scan_en)")
+    # A bus port connects whole. A netlist with split ports has one escaped port a bit.
+    for name in ("scan_in", "scan_out"):
+        if name in top.vectors:
+            high, low = top.vectors[name]
+            connections.append(f"  .{name}({name}[{high}:{low}])")
     for port in top.ports:
         match = re.fullmatch(r"(scan_in|scan_out)\[(\d+)\]", port)
-        if match:
+        if match and match.group(1) not in top.vectors:
             connections.append(f"  .\\{port} ({match.group(1)}[{match.group(2)}])")
     lines.append(f"{top.name} dut (")
     lines.append(",\n".join(connections))

@@ -1,5 +1,5 @@
 # LIMITS
-set utilisation_range {texel_bank {40.0 50.0}}
+set utilisation_range {texel_bank {48.0 52.0}}
 set slvt_max          25.0
 set hold_area_max     10.0
 set move_max_um       1.0

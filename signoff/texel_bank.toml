@@ -21,6 +21,11 @@ sdc = ["constraints/texel_bank.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["pending[3]", "pending[7]", "pending[11]", "pending[15]", "pending[19]", "pending[23]", "pending[27]", "pending[31]", "pending[35]", "pending[39]", "pending[43]", "pending[47]", "pending[51]", "pending[55]", "pending[59]", "pending[63]"]
+reason = "the pending vector keeps one bit per line index of set and way, and way 3 does not exist at 48 entries (three ways a set), so those 16 bits are tied low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -41,7 +41,7 @@ if {[llength $fifo_rams] != 4} {
 # the builder starts early by the insertion delay in the bank's Liberty view (max_clock_tree_path)
 # and then balances against the registers. ring_clk gets its own tree over the ring node's flops.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -50,18 +50,20 @@ source $::env(FLOW_DIR)/texel_cache/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# FIFO RAM CLOCK BUFFERS
-# Each register file gets a buffer beside its pins, fed from the ungated clk net among the eight
-# nearest that brings the RAM closest to the flops' mean arrival at SS.
+# TREE NETS
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
 proc ungated {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "clk"} { return 1 }
         }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
         set net [[$driver findITerm A] getNet]
     }
@@ -74,15 +76,178 @@ proc arrival {pin corner} {
     return [dict get $times clk $corner]
 }
 
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [ungated $net]} { dict set tree_nets $net $inst }
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Nets of the ungated tree by their driving buffer, leaving out the leaf buffers named in skip.
+proc tree_nets {block skip} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $skip [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [ungated $net]} { dict set nets $net $inst }
+    }
+    return $nets
+}
+
+# BANK INSERTION DELAY
+# A bank's registers see its clock pin's arrival plus the insertion delay of its view, taken
+# midway between the view's early and late values as the mean arrival is.
+proc insertion_delay {corner} {
+    set source [open $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib]
+    set text [read $source]
+    close $source
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            error "no $kind on the clock pin of texel_bank_$corner.lib"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# BRANCH BALANCE
+# The builder puts the clock gates and the banks on its macro tree and balances that against the
+# free registers only by whole buffer levels. It left the registers' mean arrivals of the gates
+# spread over 95 ps at SS and the free registers over 110 ps behind up to 17 levels of delay
+# buffers. Each clock gate and each leaf buffer of the free registers is hung again on the
+# ungated tree net that brings its registers nearest the mean arrival, and each choice is timed
+# again, in three rounds. The bank clock pins stay on the builder's tree, because moving them
+# gave 187 ps of slew at a bank pin and put the banks further off the mean.
+
+# The builder's dummy loads (clkload) have no output net and do not count.
+proc registers_only {net} {
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc sink_groups {block flop_pins} {
+    set groups {}
+    dict for {pin corners} $flop_pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set net [[$inst findITerm CLK] getNet]
+        set group NULL
+        for {set depth 0} {$depth < 30 && $group eq "NULL"} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                # A gate behind another gate stays where it is, or it would lose the outer enable.
+                if {![ungated [[$driver findITerm CLK] getNet]]} break
+                set group [list $driver CLK]
+            } elseif {[string match BUF* $master] && [ungated $net]} {
+                # Only a buffer that drives registers alone is moved, so that no loop can form.
+                if {![registers_only $net]} break
+                set group [list $driver A]
+            } elseif {[string match BUF* $master]} {
+                set net [[$driver findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$group eq "NULL"} continue
+        dict lappend groups $group [dict get $corners SS]
+    }
+    return $groups
 }
 
 lassign [::clock_arrival::measure clk] name flop_pins means
 set target [dict get $means SS]
+set wire_penalty 0.15e-12
+set tolerance 5e-12
+for {set round 1} {$round <= 3} {incr round} {
+    set groups [sink_groups $block $flop_pins]
+    set leaves {}
+    dict for {group times} $groups {
+        lassign $group inst pin_name
+        if {$pin_name eq "A"} { dict set leaves [$inst getName] 1 }
+    }
+    set candidates {}
+    dict for {net driver} [tree_nets $block $leaves] {
+        lassign [$driver getLocation] x y
+        lappend candidates [list $net $x $y [arrival [get_pins [$driver getName]/Y] SS]]
+    }
+    set moved 0
+    set worst 0
+    dict for {group times} $groups {
+        lassign $group inst pin_name
+        set iterm [$inst findITerm $pin_name]
+        set input_time [arrival [iterm_pin $iterm] SS]
+        set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $input_time}]
+        # A gate is clocked earlier only by what its enable can spare.
+        set earliest 0
+        if {$pin_name eq "CLK"} {
+            set spare [get_property [get_pins [$inst getName]/ENA] slack_max]
+            set earliest [expr {$input_time - max(0.0, $spare) * 1e-12}]
+        }
+        set error [expr {$input_time + $offset - $target}]
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) < $tolerance} continue
+        lassign [$inst getLocation] group_x group_y
+        set ranked {}
+        foreach candidate $candidates {
+            lassign $candidate net x y time
+            if {$net eq [$iterm getNet]} continue
+            set distance [ord::dbu_to_microns [expr {abs($x - $group_x) + abs($y - $group_y)}]]
+            lappend ranked [list $distance $net $time]
+        }
+        set best NULL
+        set best_error [expr {abs($error) - $tolerance}]
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 15] {
+            lassign $candidate distance net time
+            set arrives [expr {$time + $distance * $wire_penalty}]
+            set guess [expr {abs($arrives + $offset - $target)}]
+            if {$guess < $best_error && $arrives >= $earliest} {
+                set best_error $guess
+                set best $net
+            }
+        }
+        if {$best eq "NULL"} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name flop_pins means
+    puts [format "cts: balance round %d, %d of %d groups moved, worst offset before %.1f ps, mean now %.1f ps" \
+        $round $moved [dict size $groups] [expr {$worst * 1e12}] [expr {[dict get $means SS] * 1e12}]]
+}
+
+proc remove_unloaded_buffers {block} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+puts "cts: [remove_unloaded_buffers $block] tree buffers left without loads removed"
+estimate_parasitics -placement
+
+# FIFO RAM CLOCK BUFFERS
+# Each register file gets a buffer beside its pins, fed from the ungated clk net among the eight
+# nearest that brings the RAM closest to the flops' mean arrival at SS.
+lassign [::clock_arrival::measure clk] name flop_pins means
+set target [dict get $means SS]
+set tree_nets [tree_nets $block {}]
 set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach ram $fifo_rams {
@@ -121,44 +286,102 @@ foreach ram $fifo_rams {
 detailed_placement
 estimate_parasitics -placement
 
-# BANK CLOCK BALANCE
-# A bank's registers see its clock pin's arrival plus the insertion delay of its view, taken
-# midway between the view's early and late values as the mean arrival is.
-proc insertion_delay {corner} {
-    set source [open $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib]
-    set text [read $source]
-    close $source
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-        if {![regexp $pattern $text -> value]} {
-            error "no $kind on the clock pin of texel_bank_$corner.lib"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+# CLOCK SLEW
+# A register clock pin over 90 ps at SS has the buffer or clock gate that drives it sized up, to keep
+# the 100 ps limit with room for the routed wires. A buffer that is already the largest (the south
+# crossbar selects hang on one BUFx12 over 150 um) is split instead. The loads east of their median
+# go to a copy of the buffer at their centre, and the buffer moves to the centre of the rest.
+set larger {
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 }
 
-set balance [open $report_dir/cts_balance.rpt w]
-puts $balance "corner bank pin_ps insertion_ps registers_ps top_mean_ps offset_ps"
-foreach corner $flow_corners {
-    set insertion [insertion_delay $corner]
-    set mean [expr {[dict get $means $corner] * 1e12}]
-    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-        set pin_time [expr {[arrival [get_pins $bank/clk] $corner] * 1e12}]
-        set registers [expr {$pin_time + $insertion}]
-        puts $balance [format "%s %s %.1f %.1f %.1f %.1f %+.1f" $corner $bank $pin_time $insertion $registers $mean [expr {$registers - $mean}]]
+proc load_centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+proc split_buffer {block buffer index} {
+    set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend loads [list [lindex [$load getAvgXY] 1] $load] }
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    set west {}
+    set east {}
+    foreach item [lrange $loads 0 [expr {$half - 1}]] { lappend west [lindex $item 1] }
+    foreach item [lrange $loads $half end] { lappend east [lindex $item 1] }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "clock_split_$index"]
+    set copy_net [odb::dbNet_create $block "clock_split_${index}_out"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $east {
+        $load disconnect
+        $load connect $copy_net
+    }
+    $copy setLocation {*}[load_centre $east]
+    $copy setPlacementStatus PLACED
+    $buffer setLocation {*}[load_centre $west]
+    return 1
+}
+
+set split_count 0
+for {set round 1} {$round <= 2} {incr round} {
+    set resized {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] < 90} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || [dict exists $resized [$driver getName]]} continue
+        set master [[$driver getMaster] getName]
+        if {[dict exists $larger $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        } elseif {[string match BUF* $master]} {
+            incr split_count [split_buffer $block $driver $split_count]
+        } else {
+            continue
+        }
+        dict set resized [$driver getName] $master
+    }
+    puts "cts: clock slew round $round, [dict size $resized] drivers sized up or split"
+    global_connect
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN RESTITCH
+# The chains are stitched again by leaf buffer and branch, so that neighbours in a chain share a
+# leaf and only the joins between leaves need hold buffers. Buffers that placement put on the old
+# chain nets are then left without loads and are removed.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_master} {
+        [$inst findITerm SI] disconnect
     }
 }
-close $balance
+source $::env(FLOW_DIR)/texel_cache/stitch.tcl
+puts "cts: [remove_unloaded_buffers $block] buffers left without loads by the restitch removed"
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
-# Most hold misses are shift paths between neighbours in a chain on differently gated branches,
-# where the builder's coarse balance leaves up to about 100 ps of skew. The first run stopped at the
-# default buffer limit (RSZ-0060, 7,412 buffers), so the limit is raised and a stop is reported
-# rather than lost, leaving what remains to the route stage and sign-off.
+# The first run, with chains stitched by location and the branches unbalanced, stopped at the
+# default buffer limit (RSZ-0060, 7,412 buffers). The limit stays raised, and a stop is reported
+# rather than lost.
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
     puts "cts: hold repair stopped: $message"
 }
@@ -180,13 +403,58 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/cts_drv.rpt
 
+# CLOCK BALANCE
+# Insertion delay and skew of the top's registers at each corner, midway between early and late, and
+# each bank's registers against their mean.
+lassign [::clock_arrival::measure clk] name flop_pins means
+set balance [open $report_dir/cts_balance.rpt w]
+puts $balance "corner registers min_ps mean_ps max_ps skew_ps"
+foreach corner $flow_corners {
+    set times {}
+    dict for {pin corners} $flop_pins { lappend times [expr {[dict get $corners $corner] * 1e12}] }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $balance [format "%s %d %.1f %.1f %.1f %.1f" $corner [llength $times] $low [expr {[dict get $means $corner] * 1e12}] $high [expr {$high - $low}]]
+}
+puts $balance "corner bank pin_ps insertion_ps registers_ps top_mean_ps offset_ps"
+foreach corner $flow_corners {
+    set insertion [insertion_delay $corner]
+    set mean [expr {[dict get $means $corner] * 1e12}]
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        set pin_time [expr {[arrival [get_pins $bank/clk] $corner] * 1e12}]
+        set registers [expr {$pin_time + $insertion}]
+        puts $balance [format "%s %s %.1f %.1f %.1f %.1f %+.1f" $corner $bank $pin_time $insertion $registers $mean [expr {$registers - $mean}]]
+    }
+}
+close $balance
+
 # Clock slew, limit 100 ps
 set worst_clock_slew 0
+set worst_clock_pin ""
 foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew > $worst_clock_slew} { set worst_clock_slew $slew }
+    if {$slew > $worst_clock_slew} {
+        set worst_clock_slew $slew
+        set worst_clock_pin [get_full_name $pin]
+    }
 }
-puts [format "worst slew at register clock pins: %.1f ps" $worst_clock_slew]
+puts [format "worst slew at register clock pins: %.1f ps at %s" $worst_clock_slew $worst_clock_pin]
+
+# Hold buffers and their share of the standard cell area
+set cell_area 0
+set hold_area 0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+puts [format "hold buffers: %d, %.1f um2, %.1f%% of %.1f um2 of cells" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 puts [read [open $report_dir/cts_balance.rpt]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

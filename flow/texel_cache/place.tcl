@@ -17,6 +17,105 @@ repair_tie_fanout -separation 0.5 [join $tie_high /]
 
 # Every switching port gets its own buffer, and scan_en then a tree from it to its 5,500 loads.
 buffer_ports
+
+# FILL PATH
+# The 518 shared fill wires (data and line) reach all four banks on their inner edges. The placer
+# put the inverter after each fill register and the buffer of each bank pair in the central
+# channel, so the wires came down over bank 1 and ran along the channel, which has room for about
+# half of them. Each pair's buffer is moved to the bottom of the north strip above the pair's pins,
+# and the cells between it and the fill register go beside the register. A fill wire then runs
+# along the north strip and drops over the north bank on M7.
+set block [ord::get_db_block]
+set north_banks {}
+set south_banks {}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set bank [$block findInst $name]
+    if {[$bank getOrient] eq "R0"} { lappend north_banks $bank } else { lappend south_banks $bank }
+}
+set strip_y [expr {[[[lindex $north_banks 0] getBBox] yMax] + [ord::microns_to_dbu 1.0]}]
+
+set pairs {}
+foreach north $north_banks {
+    foreach south $south_banks {
+        if {[[$south getBBox] xMin] == [[$north getBBox] xMin]} { lappend pairs [list $north $south] }
+    }
+}
+if {[llength $pairs] != 2} {
+    error "fill: expected two bank pairs, found [llength $pairs]"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# The cells from a pin up through buffers and inverters to the first other cell, which ends the list.
+proc chain_up {pin} {
+    set chain {}
+    set cell [net_driver [$pin getNet]]
+    while {$cell ne "NULL"} {
+        lappend chain $cell
+        if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} break
+        set cell [net_driver [[$cell findITerm A] getNet]]
+    }
+    return $chain
+}
+
+set fill_nets 0
+set created {}
+foreach iterm [[lindex $north_banks 0] getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^fill_(data|line)\[} $pin_name]} continue
+    foreach pair $pairs {
+        lassign $pair north south
+        set north_chain [chain_up [$north findITerm $pin_name]]
+        set south_chain [chain_up [$south findITerm $pin_name]]
+        set common NULL
+        foreach cell $north_chain {
+            if {[lsearch -exact $south_chain $cell] >= 0} {
+                set common $cell
+                break
+            }
+        }
+        set register [lindex $north_chain end]
+        if {$common eq "NULL"} {
+            error "fill: $pin_name of [$north getName] and [$south getName] have no common driver"
+        }
+        # Where the pair hangs straight on the inverter or the register, it gets a buffer of its own.
+        if {![string match BUF* [[$common getMaster] getName]]} {
+            set net [[$north findITerm $pin_name] getNet]
+            if {[[$south findITerm $pin_name] getNet] ne $net} {
+                error "fill: $pin_name of [$north getName] and [$south getName] share no buffer"
+            }
+            set name "fill_buffer_[llength $created]"
+            set common [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+            set pair_net [odb::dbNet_create $block ${name}_out]
+            foreach bank $pair {
+                [$bank findITerm $pin_name] disconnect
+                [$bank findITerm $pin_name] connect $pair_net
+            }
+            [$common findITerm Y] connect $pair_net
+            [$common findITerm A] connect $net
+            $common setPlacementStatus PLACED
+            lappend created $name
+            set north_chain [chain_up [$north findITerm $pin_name]]
+        }
+        set sum_x 0
+        foreach bank $pair { incr sum_x [lindex [[$bank findITerm $pin_name] getAvgXY] 1] }
+        $common setLocation [expr {$sum_x / 2}] $strip_y
+        foreach cell [lrange $north_chain [expr {[lsearch -exact $north_chain $common] + 1}] end-1] {
+            $cell setLocation {*}[$register getLocation]
+        }
+    }
+    incr fill_nets
+}
+if {$fill_nets != 518} {
+    error "fill: expected 518 shared fill pins, found $fill_nets"
+}
+puts "fill: $fill_nets fill wires, pair buffers moved above their pins, [llength $created] added"
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement

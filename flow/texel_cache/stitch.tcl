@@ -1,7 +1,6 @@
 # SCAN STITCH
 # The bank chains already reach ports 0 to 43 in the RTL. The top's core-clock flops fill chains
-# 44 to 55 and its ring-clock flops chain 56. Flops are ordered along a serpentine in bands of
-# band_height and the order is cut into equal chains. SDFHx1 has only QN, so every stage inverts.
+# 44 to 55 and its ring-clock flops chain 56. SDFHx1 has only QN, so every stage inverts.
 set core_chains {44 45 46 47 48 49 50 51 52 53 54 55}
 set ring_chains {56}
 set chain_limit 500
@@ -10,46 +9,98 @@ set band_height 5.4
 
 set block [ord::get_db_block]
 
-proc clock_root {net} {
-    while {$net ne "NULL"} {
+# A flop's clock root, and its branch: the clock gate's output above it, or the root for a free flop.
+# Tree buffers and inverters are passed through, and a gate from its output to its CLK pin.
+proc clock_branch {net} {
+    set branch ""
+    for {set depth 0} {$depth < 40} {incr depth} {
         set driver NULL
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL"} { return [$net getName] }
-        set clock_pin [[$driver getInst] findITerm CLK]
-        if {$clock_pin eq "NULL"} { return [$net getName] }
-        set net [$clock_pin getNet]
+        if {$driver eq "NULL"} { break }
+        set input [$driver findITerm CLK]
+        if {$input ne "NULL"} {
+            if {$branch eq ""} { set branch [$net getName] }
+        } elseif {[regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+        } else {
+            break
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            error "scan: [$driver getName] has no clock input net"
+        }
     }
-    return NULL
+    if {$branch eq ""} { set branch [$net getName] }
+    return [list [$net getName] $branch]
 }
 
-proc port_term {block name} {
-    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
-    if {$bterm eq "NULL"} {
-        error "scan: no port $name"
+# Items are {x y payload}. The order follows a serpentine over the die in bands of band_height.
+proc serpentine_order {items} {
+    global band_height
+    set keyed {}
+    foreach item $items {
+        lassign $item x y payload
+        set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $payload]
     }
-    return $bterm
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $item 2]
+    }
+    return $order
 }
 
-# FLOPS BY DOMAIN
+proc centre {flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# FLOPS BY DOMAIN, BRANCH AND CLOCK NET
+# A chain should change clock net as rarely as possible, because only there does a shift path see
+# skew. Flops on one clock net stay together, and so do the nets of one branch. Before the tree
+# the clock net is the branch itself, and after it a leaf buffer's output.
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_master} continue
-    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lassign [clock_branch $clock_net] root branch
     if {![dict exists $domains $root]} {
         error "scan: [$inst getName] is clocked from $root"
     }
-    lassign [$inst getLocation] x y
-    set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    dict lappend domains $root [list $band $key $inst]
+    dict update domains $root tree {
+        dict lappend tree $branch [$clock_net getName] $inst
+    }
 }
 
 # CHAINS
 set chains {}
 foreach {root ports} [list clk $core_chains ring_clk $ring_chains] {
-    set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]]
+    set branches {}
+    dict for {branch nets} [dict get $domains $root] {
+        set leaves {}
+        set branch_flops {}
+        foreach {net flop} $nets { dict lappend leaves $net $flop }
+        set leaf_items {}
+        dict for {net flops} $leaves {
+            set flop_items {}
+            foreach flop $flops {
+                lappend flop_items [concat [$flop getLocation] [list $flop]]
+            }
+            lappend leaf_items [concat [centre $flops] [list [serpentine_order $flop_items]]]
+            lappend branch_flops {*}$flops
+        }
+        lappend branches [concat [centre $branch_flops] [list [join [serpentine_order $leaf_items]]]]
+    }
+    set flops [join [serpentine_order $branches]]
+
     set length [expr {int(ceil(double([llength $flops]) / [llength $ports]))}]
     if {$length > $chain_limit} {
         error "scan: $root needs chains of $length flops, over the limit of $chain_limit"
@@ -59,11 +110,7 @@ foreach {root ports} [list clk $core_chains ring_clk $ring_chains] {
     }
     set index 0
     foreach port $ports {
-        set members {}
-        foreach flop [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] {
-            lappend members [lindex $flop 2]
-        }
-        lappend chains [list $port $root $members]
+        lappend chains [list $port $root [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]]
         incr index
     }
 }
@@ -77,6 +124,28 @@ proc fix_chain_end {members} {
     return $members
 }
 
+# A netlist with split ports stores bus bits escaped (scan_in\[0\]).
+proc port_term {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    return $bterm
+}
+
+# The buffer that placement put on a port, or NULL before placement. A scan_in buffer is the only
+# load of its port's net, and a scan_out buffer the only driver of its port's net.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} { return NULL }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
+    return $inst
+}
+
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $report "# chain scan_in scan_out clock length, then one flop a line from scan_in to scan_out"
 set flop_total 0
@@ -85,10 +154,15 @@ foreach chain $chains {
     set members [fix_chain_end $members]
 
     set in_port [port_term $block "scan_in\[$port\]"]
-    set net [$in_port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$in_port getName]]
-        $in_port connect $net
+    set in_buffer [port_buffer $in_port]
+    if {$in_buffer ne "NULL"} {
+        set net [[$in_buffer findITerm Y] getNet]
+    } else {
+        set net [$in_port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$in_port getName]]
+            $in_port connect $net
+        }
     }
     foreach flop $members {
         [$flop findITerm SI] connect $net
@@ -101,19 +175,25 @@ foreach chain $chains {
 
     # scan_out is tied low in the RTL. The tie is removed once nothing else reads it.
     set out_port [port_term $block "scan_out\[$port\]"]
-    set old_net [$out_port getNet]
-    $out_port disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        set readers 0
-        foreach iterm [$old_net getITerms] {
-            if {[$iterm isInputSignal]} { incr readers }
+    set out_buffer [port_buffer $out_port]
+    if {$out_buffer ne "NULL"} {
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $net
+    } else {
+        set old_net [$out_port getNet]
+        $out_port disconnect
+        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+            set readers 0
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isInputSignal]} { incr readers }
+            }
+            if {$readers == 0} {
+                foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $old_net
+            }
         }
-        if {$readers == 0} {
-            foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
-            odb::dbNet_destroy $old_net
-        }
+        $out_port connect $net
     }
-    $out_port connect $net
 
     puts $report "chain $port scan_in\[$port\] scan_out\[$port\] $root [llength $members]"
     foreach flop $members { puts $report [string map {\\ ""} [$flop getName]] }

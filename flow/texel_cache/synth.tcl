@@ -48,7 +48,6 @@ opt_clean -purge
 # CLEAN-UP
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check
