@@ -54,8 +54,10 @@ for {set chain 0} {$chain < 56} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 380 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n is bounded by its maximum delay below, which ignores clock latency, so its input delay is
+# given from the ideal clock. From the mean arrival (about 550 ps at SS) it left 16 ps of the 943.
+set_input_delay -clock clk -max 380 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay {*}$core -max 380 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 380 $core_scan_out
