@@ -43,8 +43,9 @@ bank-check: $(BANK_DIR)/place.odb
 bank-early: $(BANK_DIR)/place.odb
 	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb
 
+# A whole sign-off run records its figures in runs/signoff.csv, which is committed with its results.
 bank-signoff: $(BANK_DIR)/final.gds
-	signoff run signoff/texel_bank.toml
+	signoff run signoff/texel_bank.toml --record
 
 # RUN-TIME LIBERTY
 $(BANK_LIB)/.unpacked:

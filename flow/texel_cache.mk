@@ -37,7 +37,7 @@ top-early: $(TOP_DIR)/place.odb
 
 # Sign-off's levels check reads the bank's own run under build/signoff/texel_bank.
 top-signoff: $(TOP_DIR)/final.gds
-	signoff run signoff/texel_cache.toml
+	signoff run signoff/texel_cache.toml --record
 
 # CONTENT STAMPS
 # As in the bank flow, a stage's .inputs file holds the md5 of its scripts and of the previous stage's
