@@ -146,3 +146,54 @@ Sign-off
 The whole sign-off ran on the state above and ended with ``SIGNOFF FAIL`` (6 passed). Lock, design, bench, coverage, mutants and size passed. Every check that reads the final database failed for want of it, and gatesim also failed on the synthesized netlist, whose bus ports are split into single bits (``\scan_in[0]`` and so on) by ``splitnets -ports``, so the RTL bench can't connect to it. Each failing item now stands in the pending list, and a rerun of those checks showed all of them open. The early checks (constraints, exceptions and taps) passed on the tree's database.
 
 Not run or not checked: detailed routing to the end, fill, the final database and DEF, the GDS, the hand-off netlist, the bank views from a routed database, extracted timing, IR drop, DRC and LVS. The fill, stream and GDS check steps were tried only on a copy of the earlier tree's database, where the fill left no empty site and the GDS opened with ``texel_bank`` as its single top cell.
+
+Second route
+============
+
+The second attempt (commit a42c318, release clone, 10 threads) changed three things in the flow and none in the RTL:
+
+- Synthesis keeps bus ports whole, so ``synth.v`` binds to the bench.
+- Every pin group is spread evenly in bit order over its span, and each RAM's half of the fill data enters below that RAM's pins (``fill_data[511:256]`` at x 1.9 to 71.5 um, ``fill_data[255:0]`` at x 101.7 to 133.1 um). The pin placer had packed the 512 fill pins into two runs of about 14 um, which is where the 45 gcells overflowed.
+- The global router reserves 45% of M2, 30% of M3 and 15% of M4 to M6, to move wires off the crowded pin-access layers. Detailed routing stops after 24 passes and writes its database with any markers left.
+
+Placement and the tree came out as before (setup +3.5 ps and hold +5.2 ps after the tree, 51% utilisation). Global routing met no overflow at the first attempt, with M2 at 51.9%, M3 at 45.7% and M4 at 38.2% of their reduced capacity. M5 and M6 stayed at 12.5% and 7.0%, so the reserve moved less onto the upper layers than we hoped. Repair took setup from -91.3 ps to -16.6 ps at global-route parasitics.
+
+The detailed router converged in eight passes::
+
+    pass      0      1     2    3    4    5    6    7
+    markers   9943   1342  844  16   7    3    3    0
+
+The first pass left half the markers of the first attempt. The stage took 79 minutes in all, of which the first three passes took about 16 minutes each.
+
+Sign-off of the routed bank
+===========================
+
+``make bank-signoff`` ran on the routed bank of commit fa8e8d6. Every group ran. Apart from the pending rows, which no longer held, it failed on four items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - slack setup/func/SS
+     - -15.2 ps, 24 of 8,316 endpoints, -127 ps in all
+     - ``head_set`` in the lookup queue fans out to the count logic of 16 sets
+   * - slack hold/func/FF and hold/shift/FF
+     - -3.0 ps, 9 endpoints
+     - fill register to the data RAM's write data, at the RAM's typical view
+   * - electrical port_buffers
+     - 14 ports
+     - ten inputs (``fill_line``, ``fill_valid``, ``lk_used``, ``lk_valid``, ``res_credit``) reach flops directly, and four chains end on a flop's output at ``scan_out``
+   * - structure constant_output
+     - 16 outputs
+     - ``pending`` bits of way 3, which does not exist at 48 entries; now listed under ``[[allow]]``
+
+Equivalence, crossings, placement, macros, grid, routing (0 router violations), antenna, power (26.0 mW, 16.8 mW of it in the data RAMs), IR drop (0.35% against the bank's 1.0%), DRC (0 judged, 11,204 markers in rules that stock blocks break too), LVS (traced, the RAMs as their LEF pins), corners, parasitics, clocks (skew 64 ps, slew 32.5 ps), sdc, constrained and exceptions passed. The project's own checks gave a passing scan shift through all 11 chains, and the size check gave 51.1% utilisation, 1.8% SLVT and 8.3% of the cell area in 5,129 hold buffers.
+
+ECO attempt
+===========
+
+We tried to repair the last setup and hold misses and buffer the 14 ports on the routed database: extracted parasitics, ``repair_timing``, ``detailed_placement``, wires removed from every changed cell's nets, then incremental global and detailed routing. The first try crashed in ``repair_timing`` (a stack overflow in its buffer-removal move). With buffer removal off, repair resized 7 cells and added 49 hold buffers, but legalisation moved 559 cells, and the detailed router crashed after 34 minutes (``checkConnectivity break``, then a segmentation fault). The stage was not kept. The four items stay open in the pending list. The port buffers belong in placement, and the timing misses want another placement rather than an ECO, since the hold misses sit at the RAM's write pins where about five hold buffers an input are needed.
+
+Not run or not checked: hold repair at the B0 uncertainty, and a bank rebuilt with port buffers in placement.

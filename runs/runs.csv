@@ -21,3 +21,8 @@ top_a0_cts,working tree,texel_cache,cts,-59.1,-1177.5,2.4,,,33755,5176.8,"gates 
 top_a0_cts,working tree,texel_cache,cts,-35.4,-146.1,4.3,,,33731,5175.1,"gates and free leaves hung to the mean, bank pins kept, gates held by enable slack; 3482 hold buffers (4.9%); skew 140.6 ps SS and 77.8 ps FF; worst clock slew 101.6 ps; SLVT 4.5%"
 top_a0_cts,working tree,texel_cache,cts,-35.4,-146.1,4.3,,,33750,5177.3,"as before with the largest clock buffers split; worst clock slew 76.6 ps; SLVT 4.8%; utilisation 66%"
 top_a0_cts,working tree,texel_cache,global_route,,,,357534,,33750,5177.3,"overflow with no extra iteration and M8 given to the router without tracks; the stage on the previous tree was stopped in its second round of extra iterations after 27 minutes"
+bank_a0_route2,a42c318,texel_bank,place,-19.9,-3305.8,,,,30679,,"worst paths are scan_en to SE with the flow's functional budget on scan_en; utilisation 48%; SLVT 0.7%"
+bank_a0_route2,a42c318,texel_bank,cts,3.5,0.0,5.2,,,,,utilisation 51%
+bank_a0_route2,a42c318,texel_bank,global_route,-16.6,-520.6,2.8,0,,,,"after repair; 45/30/15% reserve on M2/M3/M4-M6"
+bank_a0_route2,a42c318,texel_bank,detailed_route,,,,0,0,,,"converged in 8 passes (9943, 1342, 844, 16, 7, 3, 3, 0); 4760 s at 10 threads"
+bank_a0_route2,fa8e8d6,texel_bank,signoff,-15.2,-127.2,-3.0,,0,36460,4489.3,"SIGNOFF FAIL: slack at SS and FF, 14 port buffers, 16 constant pending bits (then allowed); IR 0.35%; power 26.0 mW; utilisation 51.1%; hold buffers 8.3% of cell area"
