@@ -61,7 +61,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - Utilisation is cells with taps plus macros over the core, on the routed database. The outline comes from the trial placement's cell area.
      - utilisation script on the routed bank
-     - open: the bank is at 49.6% after the clock tree (band 48% to 52% on the routed database); no routed bank yet
+     - passed: the routed bank is at 51.1% (size check on the routed database of commit fa8e8d6, band 48% to 52%)
    * - R9
      - The top's M8 straps never meet the banks' M6 supply pins: both run east to west, and the MX copies put a strap at other heights.
      - serious
@@ -73,7 +73,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - minor
      - 11 chains, recounted from each netlist.
      - scan shift simulation, floorplan and scan rule script
-     - passed for the bank: 11 chains of 347 to 353 flops, shifted through by make check-scan-bank; the top's 12 core chains are still to be rerun
+     - passed for the bank: 11 chains of 347 to 353 flops, shifted through on the routed bank by make check-scan-bank; the top's chains are 448 flops or fewer after the restitch by leaf, and their shift simulation waits for the routed top
    * - R11
      - The issue loop (pending vector out, read command back) is about 890 ps with those pins at the west end of the inner edge.
      - minor
@@ -98,3 +98,10 @@ The plan was reviewed before design work against the requirements alone, by read
      - A core reset leaves ENABLE as written, and a ring reset sets it to 1. A waiting request is accepted at the third ``clk`` edge after the ring domain's reset acts, or the fourth if the synchroniser misses the change. A ring reset lets accepted quads finish and a core reset discards them. The RTL already behaves so.
      - bench runs core_reset (ENABLE clear through a core reset with ``req_ready`` low for 200 cycles, then traffic, and a core reset in traffic) and ring_reset (acceptance within 4 edges of a ring reset setting ENABLE, and a ring reset in traffic with misses)
      - passed at both levels (signoff bench). The request was accepted at the third ``clk`` edge.
+   * - R15
+     - At the top, each bank is a macro, so its 26,000 cells and two data RAMs are not instances there. The top's limits give power only for the FIFO RAMs, so the M7 to M9 grid could meet its 2.0% with the current of 104,000 cells and eight data RAMs missing.
+     - serious
+     - Each bank instance counts at the top with the total power of the bank's own sign-off run, data RAMs included at 5 mW each, drawn at its M6 pins. The top's feed points are the bumps of the plan on the M9 straps, generated from the grid.
+     - signoff power and ir at both levels
+     - open: the bank's run gives 26.0 mW with 16.8 mW in its RAMs and 0.35% of drop (commit fa8e8d6); the top's run waits for its routed database
+

@@ -200,6 +200,7 @@ The channels are sized by track count. Each region is planned to use at most 60%
 - The central channel carries the lookups (4 x 41), results and pending vectors (4 x 72), read commands (4 x 7 and 64 broadcast) and the fills. At 12 um it has 311 tracks on M2, 250 on M4 and 187 on M6, 748 in all, and about 410 wires cross it at the vertical channel.
 - The north strip carries, at the vertical channel, the 521 fill wires on their way to ``u_bank1`` and the 512 texel wires of ``u_bank0``, about 1,030 wires. At 30 um it has about 1,870 horizontal tracks, so it is 55% full.
 - Texel data never crosses a channel, because M7 over a bank runs only north to south. M7 over the north banks carries the fill wires (about 19% of its tracks) and the power straps (about 22%).
+- The fill wires of each bank pair leave the north strip over the north bank on M7 and drop to the bank pins at its inner edge. The global router counts no M7 track above a bank unless M8 is among its layers, because M6 is blocked there, so the flow gives it M8 with no capacity and detailed routing still stops at M7.
 
 Bank pins sit on the inner edge (south in the master) for lookups, results, misses, read commands, pending vector, fills, clock, reset and scan, with the pending vector and read command at the east end. The outer edge (north) holds the 512 texel bits. In the bank, the two data RAMs sit at the outer edge with their pin edges facing the centre. Word select and the texel register lie between them and the outer edge, and the tag array and allocate logic lie along the inner edge near the lookup pins.
 
@@ -238,3 +239,8 @@ B0 ECO
 ======
 
 B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 150 ps. It is a script on A0's routed databases that adds buffers, resizes cells and swaps Vt. RTL, clock tree, macros, pins and outlines stay frozen, at most 3% of instances are added and no cell moves more than 1 um. The bank ECO is one script on the master, checked in all four placements by the flat timing script. A0 is closed to A0's own targets, and leaves free sites near the RAM inputs and port registers for the B0 buffers.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b28ff73, whose ``rtl/`` the later commits have not changed. The second review's cases (R12 to R14) passed on it unchanged. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
