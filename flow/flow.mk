@@ -28,17 +28,15 @@ bank-cts:       $(BANK_DIR)/cts.odb
 bank-route:     $(BANK_DIR)/route.odb
 bank-final:     $(BANK_DIR)/final.gds
 
-# CI stops after global placement and holds that database to the floorplan and scan rules.
-bank-ci: $(BANK_DIR)/global_place.odb
-	$(BANK_ENV) CHECK_DB=$(BANK_DIR)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BANK_LOGS)/check_gpl.log 2>&1 \
-	    || { tail -40 $(BANK_LOGS)/check_gpl.log; exit 1; }
-	tail -3 $(BANK_LOGS)/check_gpl.log
-	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/global_place.odb
-
 bank-check: $(BANK_DIR)/place.odb
 	$(BANK_ENV) CHECK_DB=$(BANK_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BANK_LOGS)/check_place.log 2>&1 \
 	    || { tail -40 $(BANK_LOGS)/check_place.log; exit 1; }
 	tail -3 $(BANK_LOGS)/check_place.log
+
+# CI stops after detailed placement and holds that database to the floorplan and scan rules. Global
+# placement alone is not legal: it left three cells inside a RAM's halo that legalisation moves out.
+bank-ci: bank-check
+	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb
 
 bank-early: $(BANK_DIR)/place.odb
 	signoff run signoff/texel_bank.toml --early $(BANK_DIR)/place.odb

@@ -267,7 +267,7 @@ rule chain_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops sc
 
 # SE pins may sit behind the buffers that repair put on scan_en.
 proc from_scan_enable {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_en"} { return 1 }
         }

@@ -36,7 +36,7 @@ step stale_fill_negative make check-stale-fill-negative
 # REFERENCE MODEL
 step reference_model python3 -m pytest -q model
 
-# BANK THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN RULES, EARLY SIGN-OFF
+# BANK THROUGH PLACEMENT, FLOORPLAN AND SCAN RULES, EARLY SIGN-OFF
 step bank_flow make bank-ci
 
 # TOP SYNTHESIS AND ITS CONSTRAINTS
