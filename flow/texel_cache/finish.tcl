@@ -11,8 +11,13 @@ set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
 # FILL
-# Every free site gets a filler, so that the wells and implants run through each row.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a filler, so that the wells and implants run through each row. The placer keeps
+# each threshold voltage's implant apart, so every flavour in use gets its own fillers, as in the bank.
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 require_legal_macros
@@ -22,7 +27,7 @@ require_supply_nets
 # FINAL DATABASE
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD_DIR)/final.v
 
 # FINAL TIMING
 set ::clock_tree_built 1
