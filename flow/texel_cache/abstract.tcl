@@ -59,9 +59,9 @@ if {$routed} {
 }
 
 # VIEWS
-# The timing model lists one pin a bit (fill_data[0], or fill_data\[0\] from a netlist with split
-# ports), which the top's netlist can't bind to its buses. The LEF pins are renamed to plain bits,
-# and the Liberty pins are gathered into bus groups with one type each.
+# A bank netlist with bus ports gives a timing model with bus groups. One with split ports gives
+# one escaped pin a bit (fill_data\[0\]), which the top's netlist can't bind to its buses, so the
+# LEF pins are then renamed to plain bits and the Liberty pins gathered into bus groups.
 set raw_lib $view_dir/texel_bank_$corner.raw.lib
 write_timing_model -library_name texel_bank_$corner $raw_lib
 if {$corner eq "SS"} {
@@ -81,7 +81,7 @@ set cell_lines {}
 set widths [dict create]
 set bus ""
 foreach line $lines {
-    if {[regexp {^(\s*)pin\("(\w+)\\?\[(\d+)\\?\]"\) \{$} $line -> indent name bit]} {
+    if {[regexp {^(\s*)pin\("(\w+)\\\[(\d+)\\\]"\) \{$} $line -> indent name bit]} {
         if {$name ne $bus} {
             if {$bus ne ""} { lappend cell_lines "$indent\}" }
             lappend cell_lines "${indent}bus(\"$name\") \{" "$indent  bus_type : ${name}_bus;"
