@@ -122,12 +122,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.inputs $(TOP_DIR)/route.odb
 	tail -4 $(TOP_LOGS)/stream.log
 
 # LAYOUT PICTURES
+# ROUTED LAYOUT PICTURES FOR THE README
 layout-pictures: $(TOP_DIR)/final.gds
 	mkdir -p doc/images
-	klayout -zz -r flow/texel_cache/picture.py -rd gds=$(TOP_DIR)/final.gds \
-	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_cache_layout.png
-	klayout -zz -r flow/texel_cache/picture.py -rd gds=$(BANK_GDS) \
-	    -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/texel_bank_layout.png
+	PICTURE_DB=$(TOP_DIR)/final.odb PICTURE_WIDTH=900 PICTURE_OUT=doc/images/texel_cache_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/common/layout_picture.tcl
+	PICTURE_DB=$(BANK_DIR)/final.odb PICTURE_WIDTH=900 PICTURE_OUT=doc/images/texel_bank_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/common/layout_picture.tcl
 
 # PLACED LAYOUT PICTURE FOR THE README
 placed-picture: $(TOP_DIR)/cts.odb
