@@ -12,10 +12,14 @@ def bus_ports(text):
     ports = []
     direction = {}
     width = {}
-    for kind, vector, name in re.findall(r"^\s*(input|output|inout)\s+(\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", body, re.M):
+    declared = re.findall(r"^\s*(input|output|inout)\s+(\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", body, re.M)
+    # A netlist written with bus ports needs no change.
+    if any(vector for _, vector, _ in declared):
+        if any(name.startswith("\\") for _, _, name in declared):
+            raise SystemExit("bus ports: the module mixes vector ports and escaped bit ports")
+        return text, set()
+    for kind, vector, name in declared:
         match = re.fullmatch(r"\\(\w+)\[(\d+)\]", name)
-        if vector:
-            raise SystemExit(f"bus ports: {name} is already a vector")
         base = match.group(1) if match else name
         if base not in direction:
             ports.append(base)
