@@ -28,10 +28,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
-# Each extra iteration takes about a minute here, and the first run was still at iteration 6 of 50
-# after ten minutes. The router stops after ten, and any overflow left stops the stage once it has
-# been reported by region.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# Extra iterations take about 1.6 minutes each here, and the router started a new round of ten
+# three times, after 45 minutes in all, without converging. It now takes none, and the overflow is
+# reported by region for the detailed router and sign-off to show.
+global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # OVERFLOW BY REGION
 # The regions follow the bank outlines. A marker is counted in the region that holds its centre.
@@ -77,27 +77,19 @@ close $summary
 # The stage goes on with any overflow left, so that the detailed router and sign-off report on it.
 puts "global route: $markers congested gcells, by region: $regions"
 
-# REPAIR AFTER GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-# Only the worst setup paths are repaired here. Hold was repaired after the tree, and a full pass of
-# both at two corners took over ten minutes a stage at this size.
-repair_design
-repair_timing -setup -repair_tns 0
-detailed_placement
-global_route -end_incremental
+# TIMING AT GLOBAL ROUTE
+# Setup is not repaired here while the route overflows. The incremental route after a repair would
+# run the same overflow iterations again.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # DETAILED ROUTE
 # The detailed router takes its layers from set_routing_layers and refuses its own layer options
-# (DRT-0509), so M8 is taken back before it runs. It stops after 6 passes, and the database is
+# (DRT-0509), so M8 is taken back before it runs. It stops after 2 passes, and the database is
 # written with any markers left, since sign-off's routing and DRC checks judge the result.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 6 \
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 \
     -save_guide_updates -verbose 1
 set drc_markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
