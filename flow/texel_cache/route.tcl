@@ -86,10 +86,10 @@ report_worst_slack -min -digits 1
 
 # DETAILED ROUTE
 # The detailed router takes its layers from set_routing_layers and refuses its own layer options
-# (DRT-0509), so M8 is taken back before it runs. It stops after 2 passes, and the database is
+# (DRT-0509), so M8 is taken back before it runs. It stops after its first pass, and the database is
 # written with any markers left, since sign-off's routing and DRC checks judge the result.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 \
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 1 \
     -save_guide_updates -verbose 1
 set drc_markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
