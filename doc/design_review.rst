@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - North strip of at least 30 um and south strip of at least 20 um, outline re-derived at 1.8:1, each region at most 60% of its tracks.
      - top global route with no overflow, congestion map in the run record
-     - open: the top's global route was stopped after 40 minutes of overflow iterations before it reported a figure (runs/top_a0_route.rst)
+     - failed, open: with the routed bank's spread pins the top's global route still overflows (245,060 in all, 1,616 congested gcells in the north strip, 1,925 in the central channel and 16,252 over the banks, where only M7 runs north to south). The plan's channel budget left out the fill wires. The floorplan needs another pass (runs/top_a0_release.rst)
    * - R8
      - A bank of 172 x 86 um with about 3,300 um2 of cells and 3,112 um2 of RAM is at 43%, and outlines freeze for B0.
      - serious
