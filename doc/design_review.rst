@@ -73,13 +73,13 @@ The plan was reviewed before design work against the requirements alone, by read
      - minor
      - 11 chains, recounted from each netlist.
      - scan shift simulation, floorplan and scan rule script
-     - passed for the bank: 11 chains of 347 to 353 flops, shifted through on the routed bank by make check-scan-bank; the top's chains are 448 flops or fewer after the restitch by leaf, and their shift simulation waits for the routed top
+     - passed: the bank's 11 chains of 347 to 353 flops shift through on the routed bank, and the top's 57 chains (its own 13 of at most 448, and the banks' 44) shift through on the top's tree database (make check-scan-bank and check-scan-top in the release run)
    * - R11
      - The issue loop (pending vector out, read command back) is about 890 ps with those pins at the west end of the inner edge.
      - minor
      - Those pins sit at the east end of the inner edge, about 720 ps.
      - top placed timing and the flat timing script
-     - partly: the pins sit at the east end and the top places at WNS +2.3 ps; flat timing waits for routed netlists
+     - partly: the pins sit at the east end, and flat timing on the placed databases (estimated parasitics, ideal clocks) gives +46.4 ps of setup at SS; flat timing on routed netlists waits for the routed top
    * - R12
      - Line A is requested as line ID 0x64, and the L2, which the cluster's reset does not reach, holds the request. ``rst_n`` pulses alone for 10 cycles, and the next miss, for line B of the same set, gets 0x64 again. The L2 then answers A, and the bank writes A's data as B's. R4 assumed that ``rst_n`` resets the L2 port, which the cluster does not provide.
      - serious

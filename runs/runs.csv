@@ -26,3 +26,8 @@ bank_a0_route2,a42c318,texel_bank,cts,3.5,0.0,5.2,,,,,utilisation 51%
 bank_a0_route2,a42c318,texel_bank,global_route,-16.6,-520.6,2.8,0,,,,"after repair; 45/30/15% reserve on M2/M3/M4-M6"
 bank_a0_route2,a42c318,texel_bank,detailed_route,,,,0,0,,,"converged in 8 passes (9943, 1342, 844, 16, 7, 3, 3, 0); 4760 s at 10 threads"
 bank_a0_route2,fa8e8d6,texel_bank,signoff,-15.2,-127.2,-3.0,,0,36460,4489.3,"SIGNOFF FAIL: slack at SS and FF, 14 port buffers, 16 constant pending bits (then allowed); IR 0.35%; power 26.0 mW; utilisation 51.1%; hold buffers 8.3% of cell area"
+top_a0_release,f8482d1,texel_cache,global_place,,,,,,,,"crashed in timing-driven placement (signal 11 in LibertyPort::driveResistance); the bank's Liberty had lost its bus pins to a second bus group"
+top_a0_release,9f88c0d,texel_cache,place,2.9,0,,,,,,"bank views from the routed bank; utilisation 66%"
+top_a0_release,9f88c0d,texel_cache,cts,-36.1,-184.2,3.0,,,,,"6367 hold buffers (8.9% of cell area); worst clock slew 84.6 ps; registers 429 to 580 ps at SS; bank registers 42 to 73 ps before the top's mean"
+top_a0_release,dd46aee,texel_cache,global_route,-70.6,,-10.5,245060,,,,"no extra iterations; 20000 congested gcells, 16252 over the banks; not repaired"
+top_a0_release,aadf47d,texel_cache,detailed_route,,,,,1130101,,,"first pass 79 min on 15 threads; stopped in the second pass, no route.odb"

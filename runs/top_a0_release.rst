@@ -69,6 +69,59 @@ The first attempt allowed six passes. Its first pass had 222,858 markers at 30% 
 
 Most markers lie on M6 and M7, the layers that the top shares with its own supply straps, and that carry every wire that crosses a bank or runs along the strips. The detailed router inherits the global route's overflow there, so more passes would not clear it. The cause is the floorplan. The top has no east-west signal layer over a bank, and the strips and the central channel are too narrow for the fill, texel and lookup wires that must turn in them. The next floorplan has to budget those wires again, and either widen the strips and the channel (the channel limit is 12 um) or route the fill data to each bank pair from its own side.
 
+The release run
+===============
+
+``make signoff`` was started from a clean clone at commit a42c318, with ``build`` on a fresh folder. Stages are stamped by the content of their inputs, so fixes committed during the run were pulled into the clone and only the stages they touched ran again. In order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - result
+   * - bank synthesis to detailed route
+     - a42c318
+     - routed with no marker (runs/bank_a0_route.rst)
+   * - bank finish, GDS and views
+     - fa8e8d6
+     - GDS checked, SPEF written, views at SS, FF and TT in a session each
+   * - top synthesis to global placement
+     - f8482d1
+     - crashed in timing-driven placement (views fault above)
+   * - bank sign-off
+     - 0fec25c
+     - SIGNOFF FAIL for the record row only, figures recorded
+   * - top placement and tree
+     - 9f88c0d
+     - as above
+   * - top route
+     - dd46aee, aadf47d
+     - stopped in the second detailed pass, no database
+   * - bank sign-off again
+     - cbbf289
+     - SIGNOFF OPEN: 24 checks pass, slack and electrical open
+   * - own checks
+     - aadf47d, and f0e886a for the placed flat timing
+     - below
+
+The project's own checks ran on the most advanced database of each level:
+
+.. code-block:: text
+
+   check-size-bank   PASS utilisation 51.1% (48.0 to 52.0%), SLVT 1.8%, hold buffers 8.3% of cell area
+   check-size-top    utilisation 66.5% (no target), SLVT 2.1%, hold buffers 9.3%, on cts.odb
+   check-scan-bank   SCAN SHIFT PASS, 11 chains, 3877 flops, final.odb
+   check-scan-top    SCAN SHIFT PASS, 57 chains, 20997 flops, 648 cycles, 15939 bits, on cts.odb
+   check-reset       RESET CHECK PASS
+   check-flat-timing-placed (estimated parasitics, ideal clocks, bank final.odb and top cts.odb)
+     func SS   setup 46.4 ps, hold 28.8 ps, PASS
+     func FF   setup 194.5 ps, hold -10.5 ps, FAIL
+     shift SS  setup 7489.4 ps, hold 40.5 ps, PASS
+     shift FF  setup 7664.1 ps, hold 16.9 ps, PASS
+
+The placed flat timing first failed to link, because the placed netlist of the routed bank still held its fillers. ``scripts/estimate_spef.tcl`` now leaves fill and taps out, as the final netlists do. The top's whole sign-off, the flat timing on final netlists and the top's layout pictures were not run, for want of a routed top.
+
 Not done
 ========
 
