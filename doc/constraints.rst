@@ -58,6 +58,8 @@ The top's budgets are the specification's and are written as delays outside the 
 
 In shift mode every port has 2000 ps outside, against the clock of its own domain.
 
+The 380 ps of ``rst_n`` counts from the ideal clock edge, not from the mean arrival. Its bound ignores clock latency, and from the mean arrival (about 550 ps at SS) the budget left 16 ps of the 943 ps to reach the reset synchroniser.
+
 Bank port budgets
 =================
 
