@@ -26,10 +26,10 @@ Closed:
 
 Open:
 
-- The bank misses setup by 15.2 ps at SS (24 endpoints, ``head_set`` fan-out in the lookup queue) and hold by 3.0 ps at FF (9 fill-register to RAM write-data paths), and 14 ports lack a buffer. An ECO on the routed database crashed the router, so these wait for the next placement.
+- The bank misses setup by 15.2 ps at SS (24 endpoints, `head_set` fan-out in the lookup queue) and hold by 3.0 ps at FF (9 fill-register to RAM write-data paths), and 14 ports lack a buffer. An ECO on the routed database crashed the router, so these wait for the next placement.
 - The top's route. With no east-west signal layer over a bank, every wire between the strips, the central channel and the bank pins turns in the strips and the channel, which are too narrow for the fill wires that the plan's budget left out. Global routing overflows (245,060, 16,252 of 20,000 congested gcells over the banks), and the first detailed pass left 1,130,101 markers after 79 minutes. The floorplan needs another pass (review finding R7). Until then there is no top GDS, hand-off netlist or SPEF, whole top sign-off, IR drop at the top, or flat timing on final netlists.
-- The top misses setup by 36.1 ps after its tree (estimated parasitics) on the landing gates' enables from `l2req_ready`, and by 70.6 ps at global-route parasitics, where it was not repaired.
-- Hold buffers take 8.3% of the bank's cell area and 8.9% of the top's in A0, mostly on input ports whose minimum input delay is 0 ps from the mean clock arrival. B0's 10 ps hold uncertainty will need a realistic minimum input budget to stay under 10%.
+- The top misses setup by 36.1 ps after its tree (estimated parasitics) on 20 paths from `l2req_ready` to the landing gates' enables and the L2 request register, and by 70.6 ps at global-route parasitics, where it was not repaired. The `rst_n` path that failed by 30.6 ps now meets with 503.5 ps to spare.
+- Hold buffers take 8.3% of the bank's cell area and 9.3% of the top's in A0, mostly on input ports whose minimum input delay is 0 ps from the mean clock arrival. B0's 10 ps hold uncertainty will need a realistic minimum input budget to stay under 10%.
 
 ## Targets and results
 
