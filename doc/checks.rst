@@ -120,7 +120,7 @@ The broken input is made by ``tests/cases/checks_size_moved_cell.tcl``, which mo
 Flat timing
 ===========
 
-``scripts/flat_timing.sh MODE CORNER TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC LIBERTY...`` runs one OpenSTA session for one mode and corner. It links the top's netlist with the bank's, so that each of ``u_bank0`` to ``u_bank3`` is a full bank. The bank's netlist and SPEF name a port for each bit (``fill_data\[0\]``) while the top connects buses, so both are copied with vector ports first. The top's SPEF is read at the top and the bank's once for each placement with ``-path``. The top's SDC for the mode is read after the SPEF, so that port budgets count from the mean clock arrival with wires, and the top's SPEF is read again after it, because ``set_load`` in the SDC leaves the port nets stale. The banks' SPEF must be read only once. Read again after the top's, OpenSTA counted their wire capacitance twice, and a bank path that has +1.3 ps alone showed -194.3 ps. The data RAMs' 10% typical-view derate stands in the bank's SDC, which a flat run does not read, so the script sets it too.
+``scripts/flat_timing.sh MODE CORNER TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC LIBERTY...`` runs one OpenSTA session for one mode and corner. It links the top's netlist with the bank's, so that each of ``u_bank0`` to ``u_bank3`` is a full bank. A bank netlist with split ports names a port for each bit (``fill_data\[0\]``) while the top connects buses, so such a netlist and its SPEF are copied with vector ports first. The bank's netlist now keeps its bus ports and is read as it is. The top's SPEF is read at the top and the bank's once for each placement with ``-path``. The top's SDC for the mode is read after the SPEF, so that port budgets count from the mean clock arrival with wires, and the top's SPEF is read again after it, because ``set_load`` in the SDC leaves the port nets stale. The banks' SPEF must be read only once. Read again after the top's, OpenSTA counted their wire capacitance twice, and a bank path that has +1.3 ps alone showed -194.3 ps. The data RAMs' 10% typical-view derate stands in the bank's SDC, which a flat run does not read, so the script sets it too.
 
 ``make check-flat-timing`` runs ``func`` and ``shift`` at SS and at FF. ASAP7 has one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction. The session fails on negative setup or hold slack, on a port that does not link, on a cell without a Liberty view (taps aside), and on any SPEF or SDC name that matches nothing.
 
