@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/texel_bank/setup.tcl
 read_db $::env(BUILD_DIR)/global_place.odb
 source $::env(FLOW_DIR)/texel_bank/timing.tcl
 
+# PORT BUFFERS
+# Every input gets its own buffer, and the scan restitch after the tree keeps these and the
+# scan_out buffers in the chains.
+buffer_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

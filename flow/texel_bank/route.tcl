@@ -27,7 +27,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+
+# The RAM write-data inputs missed hold by 3 ps at FF in sign-off after a 6 ps margin here.
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 check_placement -verbose

@@ -126,6 +126,16 @@ proc port_net {block name} {
     return $bterm
 }
 
+# The buffer that placement put on a port, or NULL before placement. A scan_in buffer is the only
+# load of its port's net, and a scan_out buffer the only driver of its port's net.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} { return NULL }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return NULL }
+    return $inst
+}
+
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $report "# chain scan_in scan_out clock length, then one flop a line from scan_in to scan_out"
 set index 0
@@ -134,10 +144,15 @@ foreach chain $chains {
     set members [fix_chain_end $members]
 
     set in_port [port_net $block "scan_in\[$index\]"]
-    set net [$in_port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$in_port getName]]
-        $in_port connect $net
+    set in_buffer [port_buffer $in_port]
+    if {$in_buffer ne "NULL"} {
+        set net [[$in_buffer findITerm Y] getNet]
+    } else {
+        set net [$in_port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$in_port getName]]
+            $in_port connect $net
+        }
     }
     foreach flop $members {
         [$flop findITerm SI] connect $net
@@ -151,21 +166,27 @@ foreach chain $chains {
     # The RTL ties scan_out low. The tie is cut and the port takes the last QN. A second stitch finds
     # a flop's QN on the port instead, and that net stays.
     set out_port [port_net $block "scan_out\[$index\]"]
-    set old_net [$out_port getNet]
-    $out_port disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        set readers 0
-        set ties {}
-        foreach iterm [$old_net getITerms] {
-            if {[$iterm isInputSignal]} { incr readers }
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { lappend ties [$iterm getInst] }
+    set out_buffer [port_buffer $out_port]
+    if {$out_buffer ne "NULL"} {
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $net
+    } else {
+        set old_net [$out_port getNet]
+        $out_port disconnect
+        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+            set readers 0
+            set ties {}
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isInputSignal]} { incr readers }
+                if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { lappend ties [$iterm getInst] }
+            }
+            if {$readers == 0 && [llength $ties] == [llength [$old_net getITerms]]} {
+                foreach tie $ties { odb::dbInst_destroy $tie }
+                odb::dbNet_destroy $old_net
+            }
         }
-        if {$readers == 0 && [llength $ties] == [llength [$old_net getITerms]]} {
-            foreach tie $ties { odb::dbInst_destroy $tie }
-            odb::dbNet_destroy $old_net
-        }
+        $out_port connect $net
     }
-    $out_port connect $net
 
     puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $root [llength $members]"
     foreach flop $members { puts $report [string map {\\ ""} [$flop getName]] }
