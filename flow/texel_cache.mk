@@ -20,7 +20,7 @@ TOP_ENV := FLOW_DIR=flow BUILD_DIR=$(TOP_DIR) LIB_DIR=$(BANK_LIB) BANK_VIEW_DIR=
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
 
 .PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-route top-final top-early top-signoff \
-        layout-pictures
+        bump-sources layout-pictures
 
 top-synth:     $(TOP_DIR)/synth.v
 bank-views:    $(TOP_VIEWS)/written
@@ -38,6 +38,11 @@ top-early: $(TOP_DIR)/place.odb
 # Sign-off's levels check reads the bank's own run under build/signoff/texel_bank.
 top-signoff: $(TOP_DIR)/final.gds
 	signoff run signoff/texel_cache.toml --record
+
+# The bump feed points that sign-off's IR check reads follow the top's grid. The file is committed,
+# so this is run again after a change to the outline or the M9 straps.
+bump-sources: $(TOP_DIR)/pdn.odb
+	PDN_DB=$(TOP_DIR)/pdn.odb SOURCES_TOML=signoff/texel_cache.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # CONTENT STAMPS
 # As in the bank flow, a stage's .inputs file holds the md5 of its scripts and of the previous stage's

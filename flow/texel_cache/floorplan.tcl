@@ -19,20 +19,23 @@ proc snap_up {value step}   { expr {ceil($value / $step - 1e-6) * $step} }
 set x_step 0.432
 set y_step 0.27
 set core_margin 1.08
-set west_column 6.0
-set east_column 60.0
-set north_strip 30.0
-set south_strip 20.0
+set west_column 20.0
+set north_strip 54.0
+set south_strip 36.0
 set channel_limit 12.0
+set aspect 1.8
 
 set west_x    [snap_up [expr {$core_margin + $west_column}] $x_step]
 set east_x    [snap_down [expr {$west_x + $bank_width + $channel_limit}] $x_step]
 set south_y   [snap_up [expr {$core_margin + $south_strip}] $y_step]
 set north_y   [snap_down [expr {$south_y + $bank_height + $channel_limit}] $y_step]
-set core_right [snap_up [expr {$east_x + $bank_width + $east_column}] $x_step]
 set core_top   [snap_up [expr {$north_y + $bank_height + $north_strip}] $y_step]
-set die_width  [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
+
+# The east column takes the rest of the width at the outline's aspect ratio.
+set core_right [snap_up [expr {$aspect * $die_height - $core_margin}] $x_step]
+set die_width  [expr {$core_right + $core_margin}]
+set east_column [expr {$core_right - $east_x - $bank_width}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -113,7 +116,7 @@ set_io_pin_constraint -region bottom:* \
     -pin_names [get_ports {ring_* rst_n scan_*}]
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
 
-puts [format "floorplan: die %.3f x %.3f um, banks %.2f x %.2f um, channels %.3f and %.3f um" \
-    $die_width $die_height $bank_width $bank_height \
+puts [format "floorplan: die %.3f x %.3f um, banks %.2f x %.2f um, east column %.1f um, channels %.3f and %.3f um" \
+    $die_width $die_height $bank_width $bank_height $east_column \
     [expr {$east_x - $west_x - $bank_width}] [expr {$north_y - $south_y - $bank_height}]]
 write_db $::env(BUILD_DIR)/floorplan.odb

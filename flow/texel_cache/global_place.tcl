@@ -11,10 +11,60 @@ source $::env(FLOW_DIR)/texel_cache/scan_enable.tcl
 require_legal_macros
 require_supply_grid
 
+# UNIT ANCHORS
+# Left to wire length, the placer put the miss arbiter, the result queues, the FIFO write selects
+# and the west end of the output queue into the central channel, which then had no room for the
+# wires that must run along it. The registers of each unit are held on a grid in its region of the
+# plan during global placement, and its logic follows them. They are free again for legalisation.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc um {value} { ord::dbu_to_microns $value }
+set north_box [[$block findInst u_bank0] getBBox]
+set east_box  [[$block findInst u_bank1] getBBox]
+set south_box [[$block findInst u_bank2] getBBox]
+set channel_x [expr {([um [$north_box xMax]] + [um [$east_box xMin]]) / 2}]
+set channel_y [expr {([um [$north_box yMin]] + [um [$south_box yMax]]) / 2}]
+set strip_y   [um [$north_box yMax]]
+set array_east [um [$east_box xMax]]
+set anchor_boxes [list \
+    {^u_miss_arbiter\.} [list [expr {$channel_x - 30}] [expr {$strip_y + 2}] [expr {$channel_x + 30}] [expr {$strip_y + 20}]] \
+    {^l2req_}            [list [expr {$channel_x - 20}] [expr {[um [$core yMax]] - 10}] [expr {$channel_x + 20}] [expr {[um [$core yMax]] - 2}]] \
+    {^g_result\[}        [list [expr {$array_east + 2}] [expr {$channel_y - 20}] [expr {$array_east + 20}] [expr {$channel_y + 20}]] \
+    {^u_request\.}       [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [um [$north_box yMax]]] \
+    {^u_output\.}        [list [expr {$array_east + 36}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 14}] [expr {[um [$north_box yMax]] - 10}]] \
+    {^bank_fill_}        [list [um [$north_box xMin]] [expr {[um [$core yMax]] - 18}] $array_east [expr {[um [$core yMax]] - 4}]] \
+    {^select_}           [list [expr {$array_east - 60}] [expr {[um [$core yMin]] + 4}] $array_east [expr {[um [$south_box yMin]] - 4}]] \
+    {^tex_}              [list [expr {[um [$core xMax]] - 12}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 2}] [expr {[um [$north_box yMax]] - 10}]]]
+
+set anchored {}
+foreach {pattern box} $anchor_boxes {
+    lassign $box x0 y0 x1 y1
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]] && ![[$inst getMaster] isBlock]} { lappend members $inst }
+    }
+    if {![llength $members]} {
+        error "anchors: no cell matches $pattern"
+    }
+    set columns [expr {int(ceil(sqrt([llength $members] * ($x1 - $x0) / ($y1 - $y0))))}]
+    set rows [expr {int(ceil(double([llength $members]) / $columns))}]
+    set index 0
+    foreach inst $members {
+        set x [expr {$x0 + ($index % $columns + 0.5) * ($x1 - $x0) / $columns}]
+        set y [expr {$y0 + ($index / $columns + 0.5) * ($y1 - $y0) / $rows}]
+        $inst setLocation [ord::microns_to_dbu [expr {round($x / 0.054) * 0.054}]] [ord::microns_to_dbu [expr {round($y / 0.27) * 0.27}]]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        incr index
+    }
+    puts "anchors: [llength $members] cells of $pattern in [format {%.1f %.1f %.1f %.1f} {*}$box]"
+}
+
 # GLOBAL PLACEMENT
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach inst $anchored { $inst setPlacementStatus PLACED }
 
 source $::env(FLOW_DIR)/texel_cache/stitch.tcl
 global_connect

@@ -83,11 +83,15 @@ foreach iterm [[lindex $north_banks 0] getITerms] {
         if {$common eq "NULL"} {
             error "fill: $pin_name of [$north getName] and [$south getName] have no common driver"
         }
-        # Where the pair hangs straight on the inverter or the register, it gets a buffer of its own.
+        # Where the pair hangs on the inverter or the register, or on separate buffers after it, it
+        # gets a buffer of its own on the common driver's output, and the buffers that fed only one
+        # bank are removed.
         if {![string match BUF* [[$common getMaster] getName]]} {
-            set net [[$north findITerm $pin_name] getNet]
-            if {[[$south findITerm $pin_name] getNet] ne $net} {
-                error "fill: $pin_name of [$north getName] and [$south getName] share no buffer"
+            set net [[$common findITerm [expr {[$common findITerm Y] ne "NULL" ? "Y" : "QN"}]] getNet]
+            set branch_cells {}
+            foreach chain [list $north_chain $south_chain] {
+                set end [lsearch -exact $chain $common]
+                lappend branch_cells {*}[lrange $chain 0 [expr {$end - 1}]]
             }
             set name "fill_buffer_[llength $created]"
             set common [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
@@ -100,6 +104,21 @@ foreach iterm [[lindex $north_banks 0] getITerms] {
             [$common findITerm A] connect $net
             $common setPlacementStatus PLACED
             lappend created $name
+            set branch_cells [lsort -unique $branch_cells]
+            set removed 1
+            while {$removed} {
+                set removed 0
+                foreach cell $branch_cells {
+                    set output [[$cell findITerm Y] getNet]
+                    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+                        set branch_cells [lsearch -all -inline -not -exact $branch_cells $cell]
+                        odb::dbInst_destroy $cell
+                        odb::dbNet_destroy $output
+                        set removed 1
+                        break
+                    }
+                }
+            }
             set north_chain [chain_up [$north findITerm $pin_name]]
         }
         set sum_x 0
