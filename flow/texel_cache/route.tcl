@@ -24,7 +24,10 @@ file mkdir $report_dir
 # given to the router with all of its tracks taken away, which leaves M7 over the banks open as
 # the floorplan intends. Detailed routing stops at M7.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
 
 # GLOBAL ROUTE
@@ -86,10 +89,11 @@ report_worst_slack -min -digits 1
 
 # DETAILED ROUTE
 # The detailed router takes its layers from set_routing_layers and refuses its own layer options
-# (DRT-0509), so M8 is taken back before it runs. It stops after its first pass, and the database is
-# written with any markers left, since sign-off's routing and DRC checks judge the result.
+# (DRT-0509), so M8 is taken back before it runs. The pass limit counts from pass 0, and the first
+# pass took 79 minutes on the overflowing route, so only that pass runs. The database is written
+# with any markers left, since sign-off's routing and DRC checks judge the result.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 1 \
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 0 \
     -save_guide_updates -verbose 1
 set drc_markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
