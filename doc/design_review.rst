@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - North strip of at least 30 um and south strip of at least 20 um, outline re-derived at 1.8:1, each region at most 60% of its tracks.
      - top global route with no overflow, congestion map in the run record
-     - failed, open: with the routed bank's spread pins the top's global route still overflows (245,060 in all, 1,616 congested gcells in the north strip, 1,925 in the central channel and 16,252 over the banks, where only M7 runs north to south). The plan's channel budget left out the fill wires. The floorplan needs another pass (runs/top_a0_release.rst)
+     - failed, open: the strips are now 54 and 36 um and the units' registers are held in their regions during global placement, but the top's global route still overflows (183,066 at placement), most of it north to south over the banks, where M7 cannot take the texel data on its way to the output queue, the fills and the miss requests (runs/top_a0_floorplan.rst)
    * - R8
      - A bank of 172 x 86 um with about 3,300 um2 of cells and 3,112 um2 of RAM is at 43%, and outlines freeze for B0.
      - serious

@@ -178,29 +178,31 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - size (um)
      - contents
    * - west column
-     - 6
-     - request input register
+     - 20
+     - request stage
    * - bank array
-     - 2 x 175.2 + 11.9, by 2 x 88.6 + 11.9
+     - 2 x 175.2 + 11.8, by 2 x 88.6 + 11.9
      - four banks, one horizontal and one vertical channel of 12 um
    * - east column
-     - 60
+     - 122 (the rest of the width at 1.8:1)
      - FIFO RAMs (pins facing west), result queues, head and read control, last crossbar stage, output queue and texel register
    * - north strip
-     - 30
-     - fill register, miss arbiter, L2 request register, north half of the crossbar
+     - 54
+     - fill register under the fill pins, fill pair buffers, miss arbiter above the vertical channel, L2 request register, north half of the crossbar
    * - south strip
-     - 20
-     - ring node, counters and crossings, south half of the crossbar
+     - 36
+     - ring node, counters and crossings, FIFO write selects, south half of the crossbar
 
-With the derived bank outline, a horizontal channel of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit) and a vertical channel of 11.83 um on the placement grid, the die is 430.9 x 241.7 um, or 1.78:1 against the specification's 1.8:1.
+With the derived bank outline, a horizontal channel of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit) and a vertical channel of 11.83 um on the placement grid, the die is 506.5 x 281.3 um (1.80:1). The east column takes whatever width the aspect ratio leaves.
 
 The channels are sized by track count. Each region is planned to use at most 60% of its tracks.
 
-- The central channel carries the lookups (4 x 41), results and pending vectors (4 x 72), read commands (4 x 7 and 64 broadcast) and the fills. At 12 um it has 311 tracks on M2, 250 on M4 and 187 on M6, 748 in all, and about 410 wires cross it at the vertical channel.
-- The north strip carries, at the vertical channel, the 521 fill wires on their way to ``u_bank1`` and the 512 texel wires of ``u_bank0``, about 1,030 wires. At 30 um it has about 1,870 horizontal tracks, so it is 55% full.
+- The central channel carries the lookups (4 x 41), results and pending vectors (4 x 72), read commands (4 x 7 and 64 broadcast) and the fills, which cross it from the north bank's pin to the south bank's pin. At 12 um it has 311 tracks on M2, 250 on M4 and 187 on M6, 748 in all, and about 410 wires cross it at the vertical channel. It has no room for any unit's logic.
+- The north strip carries, at the vertical channel, the 521 fill wires on their way to ``u_bank1`` and the 512 texel wires of ``u_bank0``, about 1,030 wires. At 54 um it has about 3,370 horizontal tracks, so it is 31% full and leaves room for the fill register and the miss arbiter.
 - Texel data never crosses a channel, because M7 over a bank runs only north to south. M7 over the north banks carries the fill wires (about 19% of its tracks) and the power straps (about 22%).
 - The fill wires of each bank pair leave the north strip over the north bank on M7 and drop to the bank pins at its inner edge. The global router counts no M7 track above a bank unless M8 is among its layers, because M6 is blocked there, so the flow gives it M8 with no capacity and detailed routing still stops at M7.
+
+The first top floorplan had strips of 30 and 20 um and a west column of 6 um (430.9 x 241.7 um). Its global route overflowed, and left to wire length the placer filled the central channel with the miss arbiter, the result queues, the FIFO write selects and the west end of the output queue. The strips were therefore widened, and during global placement the registers of each unit are held in the region that the table gives, so that their logic follows them (runs/top_a0_floorplan.rst).
 
 Bank pins sit on the inner edge (south in the master) for lookups, results, misses, read commands, pending vector, fills, clock, reset and scan, with the pending vector and read command at the east end. The outer edge (north) holds the 512 texel bits. In the bank, the two data RAMs sit at the outer edge with their pin edges facing the centre. Word select and the texel register lie between them and the outer edge, and the tag array and allocate logic lie along the inner edge near the lookup pins.
 
