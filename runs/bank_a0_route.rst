@@ -197,3 +197,39 @@ ECO attempt
 We tried to repair the last setup and hold misses and buffer the 14 ports on the routed database: extracted parasitics, ``repair_timing``, ``detailed_placement``, wires removed from every changed cell's nets, then incremental global and detailed routing. The first try crashed in ``repair_timing`` (a stack overflow in its buffer-removal move). With buffer removal off, repair resized 7 cells and added 49 hold buffers, but legalisation moved 559 cells, and the detailed router crashed after 34 minutes (``checkConnectivity break``, then a segmentation fault). The stage was not kept. The four items stay open in the pending list. The port buffers belong in placement, and the timing misses want another placement rather than an ECO, since the hold misses sit at the RAM's write pins where about five hold buffers an input are needed.
 
 Not run or not checked: hold repair at the B0 uncertainty, and a bank rebuilt with port buffers in placement.
+
+Third route
+===========
+
+The third run (commit 1c3e491, release clone of ``make signoff``, 10 threads) took up the fixes that the ECO could not make:
+
+- ``buffer_ports`` in placement gives every input and output its own buffer, and the scan stitch keeps the ``scan_in`` and ``scan_out`` buffers in the chains when it restitches them after the tree.
+- Hold after global route is repaired to 10 ps beyond the uncertainty instead of 6 ps.
+
+Placement inserted 646 input and 622 output buffers. The tree ended with setup +0.1 ps and hold +5.0 ps. Global-route parasitics gave setup -131.1 ps before repair and -21.3 ps after it, with 192 more hold buffers. The route stage took 35 minutes, and the detailed router converged to no marker in seven passes (9,733, 1,289, 729, 17, 4, 4, 0), and the extracted final database gave setup -11.7 ps and hold +0.3 ps in the flow.
+
+``make bank-signoff`` then ended with ``SIGNOFF OPEN``, 24 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second route
+     - third route
+   * - setup at SS
+     - -15.2 ps, 24 endpoints
+     - -11.7 ps, 136 endpoints (``head_set`` to the tag registers)
+   * - hold at FF, func and shift
+     - -3.0 ps, 9 endpoints
+     - +0.3 ps, passes
+   * - port buffers
+     - 14 ports without one
+     - passes
+   * - data slew
+     - passes
+     - 68 pins over 200 ps at SS (281 ps), one scan-enable net of a BUFx24 with 61 loads in the fill register
+   * - power, IR drop
+     - 26.0 mW, 0.35%
+     - 26.1 mW, 0.35%
+
+The new slew miss comes from the scan-enable tree, which placement now builds behind the ``scan_en`` port buffer. Its routed wire is longer than the global route estimated, and the repair after global route did not split it. Setup and the slew item stay in the pending list for the next bank placement.

@@ -31,3 +31,14 @@ top_a0_release,9f88c0d,texel_cache,place,2.9,0,,,,,,"bank views from the routed 
 top_a0_release,9f88c0d,texel_cache,cts,-36.1,-184.2,3.0,,,,,"6367 hold buffers (8.9% of cell area); worst clock slew 84.6 ps; registers 429 to 580 ps at SS; bank registers 42 to 73 ps before the top's mean"
 top_a0_release,dd46aee,texel_cache,global_route,-70.6,,-10.5,245060,,,,"no extra iterations; 20000 congested gcells, 16252 over the banks; not repaired"
 top_a0_release,aadf47d,texel_cache,detailed_route,,,,,1130101,,,"first pass 79 min on 15 threads; stopped in the second pass, no route.odb"
+bank_a0_route3,1c3e491,texel_bank,place,-17.0,,,,,,,"646 input and 622 output port buffers; SLVT 0.7%; utilisation 48%"
+bank_a0_route3,1c3e491,texel_bank,cts,0.1,0.0,5.0,,,,,utilisation 51%
+bank_a0_route3,1c3e491,texel_bank,global_route,-21.3,-865.9,5.9,0,,,,"after repair with a 10 ps hold margin; -131.1 before"
+bank_a0_route3,1c3e491,texel_bank,detailed_route,,,,0,0,,,"converged in 7 passes (9733, 1289, 729, 17, 4, 4, 0); route stage 35 min at 10 threads"
+bank_a0_route3,1c3e491,texel_bank,signoff,-11.7,-390.3,0.3,,0,,4537.5,"SIGNOFF OPEN, 24 pass; setup at SS and 68 pins of one scan-enable net over the slew limit open; IR 0.35%; power 26.1 mW"
+top_a0_floorplan_D,10da69c^,texel_cache,place,2.3,0,,216334,,,,"strips 30/20 um; 172,211 after 15 extra iterations (31 min)"
+top_a0_floorplan_B,10da69c^,texel_cache,place,-650.1,-246359,,106378,,,,"strips 54/36 um, both channels soft blockages; 54,118 after 12 extra iterations; L2 request path scattered to the south edge"
+top_a0_floorplan_C,10da69c^,texel_cache,place,0.7,0,,228734,,,,"strips 54/36 um; 198,158 after 15 extra iterations"
+top_a0_floorplan_G,10da69c^,texel_cache,place,-45.7,-6460,,252632,,,,"C with arbiter, result queue, request and L2 request registers anchored; 200,519 after 6"
+top_a0_floorplan_H,10da69c^,texel_cache,place,-72.7,-850,,429633,,,,"G with the output queue and texel register anchored; fill register pulled into the channel"
+top_a0_floorplan_I,10da69c,texel_cache,place,-102.0,-1865,,197694,,,,"H with fill register and FIFO selects anchored; 183,066 with the smaller upper-layer reserve"
