@@ -61,25 +61,25 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - Utilisation is cells with taps plus macros over the core, on the routed database. The outline comes from the trial placement's cell area.
      - utilisation script on the routed bank
-     - passed: the routed bank is at 51.1% (size check on the routed database of commit fa8e8d6, band 48% to 52%)
+     - passed: the routed bank is at 51.4% (size check on the routed database of commit 1c3e491, band 48% to 52%)
    * - R9
      - The top's M8 straps never meet the banks' M6 supply pins: both run east to west, and the MX copies put a strap at other heights.
      - serious
      - M7 straps over every bank carry the vias from M8 onto the M6 pins.
      - signoff grid, ir and lvs at the top
-     - open: the M7 straps and their vias onto the bank pins are built; grid, ir and lvs need a routed top
+     - partly: the M7 straps and their vias onto the bank pins are built and the top's grid check passes on the routed top; IR drop fails (3.73% at the FIFO RAMs, 2.79% at the bank pins, against 2.0%) and LVS is open for the route's shorts (runs/top_a0_release2.rst)
    * - R10
      - About 4,600 bank flops in 10 chains is 459 a chain, over the planned 450.
      - minor
      - 11 chains, recounted from each netlist.
      - scan shift simulation, floorplan and scan rule script
-     - passed: the bank's 11 chains of 347 to 353 flops shift through on the routed bank, and the top's 57 chains (its own 13 of at most 448, and the banks' 44) shift through on the top's tree database (make check-scan-bank and check-scan-top in the release run)
+     - passed: the bank's 11 chains shift through on the routed bank, and the top's 57 chains (its own 13 of at most 448, and the banks' 44) on the routed top (make check-scan-bank and check-scan-top, runs/top_a0_release2.rst)
    * - R11
      - The issue loop (pending vector out, read command back) is about 890 ps with those pins at the west end of the inner edge.
      - minor
      - Those pins sit at the east end of the inner edge, about 720 ps.
      - top placed timing and the flat timing script
-     - partly: the pins sit at the east end, and flat timing on the placed databases (estimated parasitics, ideal clocks) gives +46.4 ps of setup at SS; flat timing on routed netlists waits for the routed top
+     - partly: the pins sit at the east end; on the routed top the issue loop misses setup by up to 103.7 ps at SS (read command register to the FIFO RAM's read enable), and flat timing fails by 197.9 ps on the last crossbar stage (runs/top_a0_release2.rst)
    * - R12
      - Line A is requested as line ID 0x64, and the L2, which the cluster's reset does not reach, holds the request. ``rst_n`` pulses alone for 10 cycles, and the next miss, for line B of the same set, gets 0x64 again. The L2 then answers A, and the bank writes A's data as B's. R4 assumed that ``rst_n`` resets the L2 port, which the cluster does not provide.
      - serious
@@ -103,5 +103,5 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - Each bank instance counts at the top with the total power of the bank's own sign-off run, data RAMs included at 5 mW each, drawn at its M6 pins. The top's feed points are the bumps of the plan on the M9 straps, generated from the grid.
      - signoff power and ir at both levels
-     - open: the bank's run gives 26.0 mW with 16.8 mW in its RAMs and 0.35% of drop (commit fa8e8d6); the top's run waits for its routed database
+     - partly: the bank's run gives 26.1 mW and 0.35% of drop; the top's run counts each bank with that power at its M6 pins and the bumps of the plan, and its drop is 3.73%, over the 2.0% limit (runs/top_a0_release2.rst)
 

@@ -42,3 +42,9 @@ top_a0_floorplan_C,10da69c^,texel_cache,place,0.7,0,,228734,,,,"strips 54/36 um;
 top_a0_floorplan_G,10da69c^,texel_cache,place,-45.7,-6460,,252632,,,,"C with arbiter, result queue, request and L2 request registers anchored; 200,519 after 6"
 top_a0_floorplan_H,10da69c^,texel_cache,place,-72.7,-850,,429633,,,,"G with the output queue and texel register anchored; fill register pulled into the channel"
 top_a0_floorplan_I,10da69c,texel_cache,place,-102.0,-1865,,197694,,,,"H with fill register and FIFO selects anchored; 183,066 with the smaller upper-layer reserve"
+top_a0_release2,10da69c,texel_cache,place,-108.4,-906.7,,,,,,"variant I anchors; 410 fill pair buffers added; SLVT 3.2%"
+top_a0_release2,8366873,texel_cache,cts,-160.4,-33946.8,4.2,,,,,"3728 hold buffers (4.8% of cell area); worst paths at clock-gate enables"
+top_a0_release2,8366873,texel_cache,global_route,-141.1,,-6.1,189738,,,,"no extra iteration, no repair"
+top_a0_release2,8366873,texel_cache,detailed_route,-197.9,-75095.5,-40.2,,931168,,,"one pass, 33 min on 14 threads; extracted timing"
+top_a0_release2,8366873,texel_cache,final,,,,,,38603,,"utilisation 48.8%; SLVT 7.7%; hold buffers 5.0%; 2,300,058 fillers; GDS streamed"
+top_a0_icg_free,8b244a7^,texel_cache,cts,-286.4,-46372.9,0.1,,,,,"clock gates left out of the anchors; not kept"
