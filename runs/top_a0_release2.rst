@@ -78,7 +78,30 @@ Sign-off
 
 ``make bank-signoff`` on the third bank route ended ``SIGNOFF OPEN`` with 24 checks passing (setup -11.7 ps and one scan-enable net over the slew limit open). The top's checks were first run in four parts side by side, with ``--only`` and folders of their own, to learn which items fail. The first crossings check listed 2,376 crossings without an entry, because the top's configuration had none. The ring node's synchronisers, the two resets, the counter snapshot copies and the way-3 pending bits were then listed. The pending list was rewritten from those parts, and the whole run followed with ``--record``.
 
-TOP_SIGNOFF_RESULT
+The whole run (``signoff run signoff/texel_cache.toml --record -j 14``, the command of ``make top-signoff`` with a core count) started at 15:43 on the configurations of commit 22a5eef:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions
+   * - not applicable
+     - lock (no locked copy here), frozen, rebuilt, antenna (the kit has no antenna rules)
+   * - open, with a pending row
+     - slack, clocks, electrical, IR drop, DRC, LVS
+   * - still running when this record was written
+     - routing (its tiled rule check was on its second strip after 80 minutes), then levels, goals and record, which come last
+
+The open items, each with its row in ``signoff/pending``:
+
+- slack: setup -197.9 ps at SS on 1,511 of 13,864 endpoints, output setup -45.2 ps on two scan outputs, hold -37.5 ps at FF on 515 endpoints.
+- clocks: port-register skew 82.1 to 92.2 ps against 47.2 ps, with the fill register 82 ps after the mean at SS, and one clock pin (``select_write``) at 100.1 ps of slew at TT against sign-off's 60 ps.
+- electrical: 638 pins over the 200 ps data slew at SS, worst 491 ps at ``u_bank3/fill_data[132]``.
+- IR drop: 3.73% on VDD and 3.30% on VSS against 2.0%, 26.1 mV at ``u_fifo.u_route_ram``.
+- DRC: 25 of 28 rule groups fail, most markers in M4 spacing (9,526) and M4.AUX.3 (9,009).
+- LVS: 803 shorts, VDD to VSS among them.
 
 Own checks
 ==========
@@ -103,4 +126,5 @@ Not done
 
 - No second detailed pass and no repair after global route or detailed route, so timing, slew and the shorts stand as the first pass left them.
 - The top's IR drop misses its 2.0% at the FIFO RAMs. The grid was not changed.
+- The whole top run had not ended when this record was written, so it has no verdict line here, and ``runs/signoff.csv`` has no top rows yet. Levels will be open (the bank's run is OPEN) and goals read the bench figures that passed.
 - ``make signoff`` was not run as one command. Its steps ran one by one in the release clone, with fixes pulled in between, as the stamps allow.
