@@ -86,13 +86,11 @@ The whole run (``signoff run signoff/texel_cache.toml --record -j 14``, the comm
    * - result
      - checks
    * - pass
-     - design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions
+     - design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power (163.2 mW at TT), corners, parasitics, sdc, constrained, exceptions, goals
    * - not applicable
-     - lock (no locked copy here), frozen, rebuilt, antenna (the kit has no antenna rules)
+     - lock (no locked copy here), frozen, rebuilt, antenna (the kit has no antenna rules), faults, record (first top rows written to ``runs/signoff.csv``)
    * - open, with a pending row
-     - slack, clocks, electrical, IR drop, DRC, LVS
-   * - still running when this record was written
-     - routing (its tiled rule check was on its second strip after 80 minutes), then levels, goals and record, which come last
+     - routing, slack, clocks, electrical, IR drop, DRC, LVS, levels
 
 The open items, each with its row in ``signoff/pending``:
 
@@ -102,6 +100,12 @@ The open items, each with its row in ``signoff/pending``:
 - IR drop: 3.73% on VDD and 3.30% on VSS against 2.0%, 26.1 mV at ``u_fifo.u_route_ram``.
 - DRC: 25 of 28 rule groups fail, most markers in M4 spacing (9,526) and M4.AUX.3 (9,009).
 - LVS: 803 shorts, VDD to VSS among them.
+- routing: 42 of 46 rule items fail, among them 916 cut shorts on V2 and 364 corner-spacing faults on M4. The check took 89 minutes of the run's 95.
+- levels: the bank's own run is OPEN, not PASS.
+
+The run ended::
+
+    SIGNOFF OPEN texel_cache (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Own checks
 ==========
@@ -126,5 +130,4 @@ Not done
 
 - No second detailed pass and no repair after global route or detailed route, so timing, slew and the shorts stand as the first pass left them.
 - The top's IR drop misses its 2.0% at the FIFO RAMs. The grid was not changed.
-- The whole top run had not ended when this record was written, so it has no verdict line here, and ``runs/signoff.csv`` has no top rows yet. Levels will be open (the bank's run is OPEN) and goals read the bench figures that passed.
 - ``make signoff`` was not run as one command. Its steps ran one by one in the release clone, with fixes pulled in between, as the stamps allow.

@@ -14,14 +14,14 @@ The specification is in `doc/plan.rst` (structure, pipeline, floorplan, clocks, 
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and streamed to GDS. The bank's whole `signoff` run ends SIGNOFF OPEN with two items open. The top was routed with one detailed pass on a global route that still overflows, so its layout has shorts. Its whole run had reported every check but routing, levels, goals and record when these figures were written, with slack, clocks, electrical, IR drop, DRC and LVS open; its routing check was still working through the shorts. The RTL is frozen at commit b28ff73. B0 has not been started. Every open sign-off item stands in `signoff/pending` with its figure and cause. The figures below come from the release clone's build of this session: the bank at commit 1c3e491 (`runs/bank_a0_route.rst`, third route), the top placed at commit 10da69c and routed at 8366873 (`runs/top_a0_release2.rst`), with sign-off configurations of commit 22a5eef. The steps of `make signoff` ran one by one in that clone, with fixes pulled in between; the target was not run as one command this time.
+The design is **not signed off**. Both levels are routed and streamed to GDS. The bank's whole `signoff` run ends SIGNOFF OPEN with two items open. The top was routed with one detailed pass on a global route that still overflows, so its layout has shorts. Its whole run ends SIGNOFF OPEN with 20 checks passing and routing, IR drop, DRC, LVS, slack, clocks, electrical and levels open (163.2 mW at TT). The RTL is frozen at commit b28ff73. B0 has not been started. Every open sign-off item stands in `signoff/pending` with its figure and cause. The figures below come from the release clone's build of this session: the bank at commit 1c3e491 (`runs/bank_a0_route.rst`, third route), the top placed at commit 10da69c and routed at 8366873 (`runs/top_a0_release2.rst`), with sign-off configurations of commit 22a5eef. The steps of `make signoff` ran one by one in that clone, with fixes pulled in between; the target was not run as one command this time.
 
 Closed:
 
 - Specification, interface, review table (R1 to R15), Murphi models (no error found) and reference model.
 - The RTL at full size (TAG_ENTRIES = 48) passes its nine bench runs, with 100% line and branch coverage and the mutant bars met at both levels. The second review's cases R12 to R14 are tested and passed on the frozen RTL.
 - The bank is routed with no router marker, and its whole sign-off run passes 24 checks, among them equivalence, crossings, DRC, LVS, hold at every corner, port buffers, IR drop (0.35%) and power (26.1 mW).
-- The top's whole run passes 19 checks on its routed database: design, the bench, coverage and mutants, size, equivalence, the RTL proof, structure, gate-level simulation, crossings, placement, macros, grid, power, corners, parasitics, SDC, constraints and exceptions. Antenna has nothing to judge, because the kit has no antenna rules.
+- The top's whole run passes 20 checks on its routed database: design, goals, the bench, coverage and mutants, size, equivalence, the RTL proof, structure, gate-level simulation, crossings, placement, macros, grid, power, corners, parasitics, SDC, constraints and exceptions. Antenna has nothing to judge, because the kit has no antenna rules.
 - The project's own checks on the final databases: scan shift through all 11 bank chains and all 57 top chains, the four-state reset check, and the size and Vt check at both levels (bank 51.4% utilisation, SLVT 2.0% and 7.2% hold-buffer area; top SLVT 7.7% and 5.0%).
 - CI (`make ci`, about 29 minutes): bench, coverage and mutants at both levels, the four-state reset check and its broken case, the stale-fill check's broken case, the reference model, the bank through detailed placement with its floorplan and scan rules, and early sign-off at both levels.
 
