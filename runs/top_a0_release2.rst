@@ -100,7 +100,7 @@ The open items, each with its row in ``signoff/pending``:
 - IR drop: 3.73% on VDD and 3.30% on VSS against 2.0%, 26.1 mV at ``u_fifo.u_route_ram``.
 - DRC: 25 of 28 rule groups fail, most markers in M4 spacing (9,526) and M4.AUX.3 (9,009).
 - LVS: 803 shorts, VDD to VSS among them.
-- routing: 42 of 46 rule items fail, among them 916 cut shorts on V2 and 364 corner-spacing faults on M4. The check took 89 minutes of the run's 95.
+- routing: 42 of 46 rule items fail, among them 916 cut shorts on V2 and 364 corner-spacing faults on M4. The check took 89 of the run's 92 minutes.
 - levels: the bank's own run is OPEN, not PASS.
 
 The run ended::
