@@ -19,7 +19,7 @@ BANK_GDS     ?= $(BANK_DIR)/final.gds
 TOP_ENV := FLOW_DIR=flow BUILD_DIR=$(TOP_DIR) LIB_DIR=$(BANK_LIB) BANK_VIEW_DIR=$(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-route top-final top-early top-signoff \
+.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-route top-eco top-final top-early top-signoff \
         bump-sources layout-pictures
 
 top-synth:     $(TOP_DIR)/synth.v
@@ -30,6 +30,7 @@ top-gpl:       $(TOP_DIR)/global_place.odb
 top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
 top-route:     $(TOP_DIR)/route.odb
+top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final.gds
 
 top-early: $(TOP_DIR)/place.odb
@@ -74,7 +75,9 @@ $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.inputs flow/texel_cache/cts.tcl FORCE
 	$(call top_stamp)
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.inputs flow/texel_cache/route.tcl FORCE
 	$(call top_stamp)
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.inputs flow/texel_cache/finish.tcl flow/texel_cache/stream.py FORCE
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.inputs flow/texel_cache/eco.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.inputs flow/texel_cache/finish.tcl flow/texel_cache/stream.py FORCE
 	$(call top_stamp,$(wildcard $(BANK_GDS)))
 
 # SYNTHESIS
@@ -103,6 +106,7 @@ $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.inputs $(TOP_DIR)/scan.odb
 $(TOP_DIR)/place.odb:        $(TOP_DIR)/place.inputs $(TOP_DIR)/global_place.odb
 $(TOP_DIR)/cts.odb:          $(TOP_DIR)/cts.inputs $(TOP_DIR)/place.odb
 $(TOP_DIR)/route.odb:        $(TOP_DIR)/route.inputs $(TOP_DIR)/cts.odb
+$(TOP_DIR)/eco.odb:          $(TOP_DIR)/eco.inputs $(TOP_DIR)/route.odb
 
 # The flop swap is the bank's, run on the top's database.
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.inputs $(TOP_DIR)/pdn.odb
@@ -116,7 +120,7 @@ $(TOP_DIR)/%.odb: $(BANK_LIB)/.unpacked
 	tail -12 $(TOP_LOGS)/$*.log
 
 # Fill, the final database and DEF, then the GDS with the bank and RAM layouts merged in.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.inputs $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.inputs $(TOP_DIR)/eco.odb
 	/usr/bin/time -f "finish %e s" env $(TOP_ENV) $(TOP_OPENROAD) flow/texel_cache/finish.tcl > $(TOP_LOGS)/finish.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/finish.log; exit 1; }
 	tail -6 $(TOP_LOGS)/finish.log

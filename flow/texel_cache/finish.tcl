@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/strict_sdc.tcl
 foreach corner $flow_corners {
     read_liberty -corner $corner $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib
 }
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir

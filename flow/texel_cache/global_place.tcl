@@ -16,6 +16,10 @@ require_supply_grid
 # and the west end of the output queue into the central channel, which then had no room for the
 # wires that must run along it. The registers of each unit are held on a grid in its region of the
 # plan during global placement, and its logic follows them. They are free again for legalisation.
+# The word selects and sideband of the request register (select_*) stay with the rest of that
+# register in the west column, as the plan has it; their 128 wires run along the south strip to the
+# FIFO RAMs. Held beside the FIFO RAMs instead, they took a copy of the request register's clock
+# gate with them, and its enable, computed at the west edge, crossed the die: -230.9 ps after the tree.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 proc um {value} { ord::dbu_to_microns $value }
@@ -33,7 +37,7 @@ set anchor_boxes [list \
     {^u_request\.}       [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [um [$north_box yMax]]] \
     {^u_output\.}        [list [expr {$array_east + 56}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 14}] [expr {[um [$north_box yMax]] - 10}]] \
     {^bank_fill_}        [list [um [$north_box xMin]] [expr {[um [$core yMax]] - 18}] $array_east [expr {[um [$core yMax]] - 4}]] \
-    {^select_}           [list [expr {$array_east - 60}] [expr {[um [$core yMin]] + 4}] $array_east [expr {[um [$south_box yMin]] - 4}]] \
+    {^select_}           [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y - 8}]] \
     {^tex_}              [list [expr {[um [$core xMax]] - 12}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 2}] [expr {[um [$north_box yMax]] - 10}]]]
 
 set anchored {}
@@ -85,7 +89,7 @@ proc nets_named {pattern} {
     }
     return $nets
 }
-proc fanin_cone {nets stop_nets} {
+proc fanin_cone {nets stop_nets {max_fanout 0}} {
     set stop {}
     foreach net $stop_nets { dict set stop [$net getId] 1 }
     set seen {}
@@ -98,6 +102,7 @@ proc fanin_cone {nets stop_nets} {
             if {[[$inst getMaster] isBlock] || [is_register $inst] || [dict exists $seen [$inst getId]]} continue
             dict set seen [$inst getId] 1
             if {[$inst getPlacementStatus] eq "FIRM"} continue
+            if {$max_fanout > 0 && [llength [$net getITerms]] > $max_fanout + 1} continue
             lappend cells $inst
             foreach input [$inst getITerms] {
                 if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
@@ -123,6 +128,16 @@ anchor_cells [fanin_cone $south_texel {}] \
 anchor_cells [fanin_cone $arriving [concat $north_texel $south_texel]] \
     [list [expr {$array_east + 36}] [expr {[um [$south_box yMin]] + 10}] [expr {$array_east + 54}] [expr {[um [$north_box yMax]] - 10}]] \
     "the last crossbar stage"
+
+# ACCEPTANCE
+# The logic that accepts a quad (req_ready and the request register's clock gate enable) joins the
+# lookup credits in the west column at the request ports to the one wire each from fifo_full and
+# the enable crossing. Left free, it sat beside the enable crossing in the south strip, and the
+# credits' wires crossed to it and back to the port: req_ready -82.4 ps and the gate's enable
+# -230.9 ps after the tree. Nets with more than 24 loads, such as the reset, are not followed.
+anchor_cells [fanin_cone [nets_named {^(req_ready|u_request\.u_input_gate\.open)$}] {} 24] \
+    [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 16}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 16}]] \
+    "the acceptance logic"
 
 # GLOBAL PLACEMENT
 set_dont_use $dont_use_cells

@@ -30,6 +30,31 @@ set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
 
+# REPAIR BEFORE GLOBAL ROUTE
+# The first routed top had no repair after the tree's, and sign-off found 638 pins over the slew
+# limit, most at the fill pins, whose wires cross a north bank and the channel. Repair after global
+# route did not finish its first pass over the 46,326 nets in 25 minutes, since each buffer it adds
+# is routed again. Slew and capacitance are therefore repaired here on the placement estimate, with
+# margins for the routed wires coming out longer than the estimate, and setup and hold after them.
+estimate_parasitics -placement
+puts "route: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+    puts "route: hold repair stopped: $message"
+}
+detailed_placement
+global_connect
+check_placement -verbose
+require_supply_nets
+estimate_parasitics -placement
+puts "route: after repair, placement estimate"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 # GLOBAL ROUTE
 # With the crossbar stages in their regions, the first route's overflow (62,995) is mostly wires of
 # the north strip and the fills over the north banks that the first pattern routes stack in too few
@@ -99,26 +124,10 @@ proc report_overflow {report summary_file} {
 # The stage goes on with any overflow left, so that the detailed router and sign-off report on it.
 report_overflow $report_dir/route_congestion.rpt $report_dir/route_overflow.rpt
 
-# REPAIR AFTER GLOBAL ROUTE
-# The first routed top had no repair here, and sign-off found 638 pins over the slew limit, most at
-# the fill pins, whose wires cross a north bank and the channel. Slew is repaired with a 20% margin,
-# since routed wires come out longer than the estimate, then setup and hold. The repaired placement
-# is routed globally afresh.
+# TIMING AFTER GLOBAL ROUTE
+# No repair here (see above); the figures show what the routed wires add to the estimate.
 estimate_parasitics -global_routing
-puts "global route, before repair:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_connect
-check_placement -verbose
-require_supply_nets
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt -verbose
-report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt
-estimate_parasitics -global_routing
-puts "global route, after repair:"
+puts "global route:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
