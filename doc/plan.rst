@@ -179,7 +179,7 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - contents
    * - west column
      - 20
-     - request stage
+     - request stage: request register with its word selects and sideband, lookup credits and acceptance
    * - bank array
      - 2 x 175.2 + 11.8, by 2 x 88.6 + 11.9
      - four banks, one horizontal and one vertical channel of 12 um
@@ -191,7 +191,7 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - fill register under the fill pins, fill pair buffers, miss arbiter above the vertical channel, L2 request register, north half of the crossbar
    * - south strip
      - 36
-     - ring node, counters and crossings, FIFO write selects, south half of the crossbar
+     - ring node, counters and crossings, the select and sideband wires to the FIFO RAMs, south half of the crossbar
 
 With the derived bank outline, a horizontal channel of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit) and a vertical channel of 11.83 um on the placement grid, the die is 506.5 x 281.3 um (1.80:1). The east column takes whatever width the aspect ratio leaves.
 
@@ -205,6 +205,8 @@ The channels are sized by track count. Each region is planned to use at most 60%
 The first top floorplan had strips of 30 and 20 um and a west column of 6 um (430.9 x 241.7 um). Its global route overflowed, and left to wire length the placer filled the central channel with the miss arbiter, the result queues, the FIFO write selects and the west end of the output queue. The strips were therefore widened, and during global placement the registers of each unit are held in the region that the table gives, so that their logic follows them (runs/top_a0_floorplan.rst).
 
 The three 2:1 stages of the output crossbar are logic between registers, so holding the registers did not place them. Mapped flat, synthesis folded the east column's select into both strip stages, and the placer put all three stages in the east mouth of the central channel, between the strips and the output queue. The texels of both strips then ran over the east banks on M7 to that mouth, and the merged texels ran on from there over the banks and along the channel. Each stage is therefore mapped as a module of its own and flattened after mapping, and during global placement its fan-in cone is held in its region: the north stage in the north strip above the east bank, the south stage in the south strip, and the last stage in the east column beside the output queue (runs/top_a0_crossbar.rst).
+
+The request register's word selects and sideband (128 bits) were first held beside the FIFO RAMs in the south strip. The request register's clock gate was then copied to them, and its enable, formed at the west edge from the lookup credits, the FIFO's full flag and the enable crossing, crossed the die to it (-230.9 ps after the tree, and req_ready -82.4 ps). The whole request register now sits in the west column, and the acceptance logic is held there beside the request ports, so that only the full flag and the enable cross to it and the 128 wires run along the south strip to the RAMs as register outputs. Placement setup went from -43.2 to -4.2 ps.
 
 Bank pins sit on the inner edge (south in the master) for lookups, results, misses, read commands, pending vector, fills, clock, reset and scan, with the pending vector and read command at the east end. The outer edge (north) holds the 512 texel bits. In the bank, the two data RAMs sit at the outer edge with their pin edges facing the centre. Word select and the texel register lie between them and the outer edge, and the tag array and allocate logic lie along the inner edge near the lookup pins.
 

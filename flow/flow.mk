@@ -1,6 +1,7 @@
 # BANK FLOW
 BUILD   ?= build
 THREADS ?= 6
+SIGNOFF_JOBS ?= 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BANK_DIR     := $(BUILD)/texel_bank
@@ -44,7 +45,7 @@ bank-early: $(BANK_DIR)/place.odb
 
 # A whole sign-off run records its figures in runs/signoff.csv, which is committed with its results.
 bank-signoff: $(BANK_DIR)/final.gds
-	signoff run signoff/texel_bank.toml --record
+	signoff run signoff/texel_bank.toml -j $(SIGNOFF_JOBS) --record
 
 # RUN-TIME LIBERTY
 $(BANK_LIB)/.unpacked:

@@ -38,7 +38,7 @@ top-early: $(TOP_DIR)/place.odb
 
 # Sign-off's levels check reads the bank's own run under build/signoff/texel_bank.
 top-signoff: $(TOP_DIR)/final.gds
-	signoff run signoff/texel_cache.toml --record
+	signoff run signoff/texel_cache.toml -j $(SIGNOFF_JOBS) --record
 
 # The bump feed points that sign-off's IR check reads follow the top's grid. The file is committed,
 # so this is run again after a change to the outline or the M9 straps.

@@ -86,12 +86,14 @@ flat_liberty = $(foreach vt,LVT SLVT,$(addprefix $(BANK_LIB)/asap7sc7p5t_,AO_$(v
 flat_session = scripts/flat_timing.sh $(1) $(2) $($(3)_TOP_NETLIST) $($(3)_BANK_NETLIST) \
     $($(3)_TOP_SPEF_$(2)) $($(3)_BANK_SPEF_$(2)) constraints/texel_cache.$(1).sdc $(call flat_liberty,$(2))
 
+# The four sessions run side by side, each in its own log.
 check-flat-timing: $(BANK_LIB)/.unpacked
 	status=0; \
-	$(call flat_session,func,SS,FLAT) || status=1; \
-	$(call flat_session,func,FF,FLAT) || status=1; \
-	$(call flat_session,shift,SS,FLAT) || status=1; \
-	$(call flat_session,shift,FF,FLAT) || status=1; \
+	$(call flat_session,func,SS,FLAT) & func_ss=$$!; \
+	$(call flat_session,func,FF,FLAT) & func_ff=$$!; \
+	$(call flat_session,shift,SS,FLAT) & shift_ss=$$!; \
+	$(call flat_session,shift,FF,FLAT) & shift_ff=$$!; \
+	for session in $$func_ss $$func_ff $$shift_ss $$shift_ff; do wait $$session || status=1; done; \
 	exit $$status
 
 # Before routing, the placed databases stand in with estimated parasitics and ideal clocks.
