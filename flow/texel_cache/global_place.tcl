@@ -35,7 +35,7 @@ set anchor_boxes [list \
     {^l2req_}            [list [expr {$channel_x - 20}] [expr {[um [$core yMax]] - 10}] [expr {$channel_x + 20}] [expr {[um [$core yMax]] - 2}]] \
     {^g_result\[}        [list [expr {$array_east + 2}] [expr {$channel_y - 20}] [expr {$array_east + 20}] [expr {$channel_y + 20}]] \
     {^u_request\.}       [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [um [$north_box yMax]]] \
-    {^u_output\.}        [list [expr {$array_east + 56}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 14}] [expr {[um [$north_box yMax]] - 10}]] \
+    {^u_output\.(?!u_(north|south)_gate\.)} [list [expr {$array_east + 56}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 14}] [expr {[um [$north_box yMax]] - 10}]] \
     {^bank_fill_}        [list [um [$north_box xMin]] [expr {[um [$core yMax]] - 18}] $array_east [expr {[um [$core yMax]] - 4}]] \
     {^select_}           [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y - 8}]] \
     {^tex_}              [list [expr {[um [$core xMax]] - 12}] [expr {[um [$south_box yMin]] + 10}] [expr {[um [$core xMax]] - 2}] [expr {[um [$north_box yMax]] - 10}]]]
@@ -75,6 +75,14 @@ foreach {pattern box} $anchor_boxes {
 # Each strip's stage sits above or below the east banks and the last stage in the east column,
 # as the plan has them. Left free, the placer put all three in the central channel's east mouth,
 # and 1,024 texel wires ran over the east banks to it.
+proc cells_named {pattern} {
+    global block
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} { lappend cells $inst }
+    }
+    return $cells
+}
 proc is_register {inst} {
     regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]
 }
@@ -138,6 +146,17 @@ anchor_cells [fanin_cone $arriving [concat $north_texel $south_texel]] \
 anchor_cells [fanin_cone [nets_named {^(req_ready|u_request\.u_input_gate\.open)$}] {} 24] \
     [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 16}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 16}]] \
     "the acceptance logic"
+
+# STRIP SELECT GATES
+# The clock gate of each strip's copy of the crossbar select sits at the east end of that strip's
+# stage, next to the output queue that gives its enable. Held in the east column with the rest of
+# the queue, it was too far from any early tap for the tree balance, and the south copy was clocked
+# 120 ps after the mean, 175 ps after the queue entries that its texels reach.
+anchor_cells [cells_named {^u_output\.u_north_gate\.}] \
+    [list [expr {$array_east - 12}] [expr {$strip_y + 2}] $array_east [expr {$strip_y + 22}]] "the north select gate"
+anchor_cells [cells_named {^u_output\.u_south_gate\.}] \
+    [list [expr {$array_east - 74}] [expr {[um [$core yMin]] + 4}] [expr {$array_east - 62}] [expr {[um [$south_box yMin]] - 4}]] \
+    "the south select gate"
 
 # GLOBAL PLACEMENT
 set_dont_use $dont_use_cells

@@ -1,0 +1,94 @@
+==========================================
+Top level A0: request register and route
+==========================================
+
+After the crossbar stages were placed (``runs/top_a0_crossbar.rst``), the tree ended at -230.9 ps on the request register's clock gate, and the route stage's repair after global route could not finish. This record covers the placement fix for the first, the move of that repair ahead of global route, and the Vt-swap ECO stage on the routed top.
+
+Request register
+================
+
+The request register has 324 bits behind one clock gate, ``u_request.u_input_gate``, whose enable is the acceptance of a quad. Synthesis names the word selects and sideband (128 bits) after the outputs they drive, ``select_word`` and ``select_sideband``, so the anchor for ``^select_`` held them beside the FIFO RAMs in the south strip, while the rest of the register sat in the west column. The post-placement repair then cloned the clock gate for those 128 registers and placed the copy at (353, 19) um. The enable is formed at the west edge from the lookup credits, ``req_valid``, the FIFO's full flag and the enable crossing, and its path ran::
+
+    u_request.credits[8] (4, 49) -> AO33, NOR2 (12, 40) -> place42030 (189, 33) -> AND4 x2 (243, 33)
+      -> place38313 (72, 130) -> AO21 (15, 132) -> wire55735 (205, 71) -> clone ICG/ENA (354, 19)
+    slack -230.9 ps at SS, with the gate clocked 189 ps before the credits
+
+The acceptance logic sat beside the enable crossing in the south strip, so the credits crossed to it and back to the port. ``req_ready`` took the same detour (-82.4 ps).
+
+Changes (``flow/texel_cache/global_place.tcl``, commit eca658e):
+
+- ``select_*`` is held in the west column with the rest of the request register, as the plan has it. Its 128 wires run along the south strip to the RAMs as register outputs.
+- The fan-in cone of ``req_ready`` and of the gate's enable (15 cells, stopping at registers and at nets of more than 24 loads such as the reset) is held in the west column beside the request ports. Only the full flag and the enable reach it from afar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build (4 threads, views of the release run's bank of commit 49d5b60)
+     - placement WNS / TNS at SS (ps)
+     - after the tree WNS / TNS (ps)
+   * - crossbar stages held (commit 8391bcc)
+     - -43.2 / -57.3
+     - -230.9 / -52,379
+   * - request register in the west column (commit eca658e)
+     - -4.2 / -4.2
+     - -112.6 / -102,893
+
+The request register's paths left the top of the list. After the tree, the worst paths are the strip copies of the crossbar select into the output queue (``south_select[7]`` to ``u_output.entries[828]``, -112.6 ps). They are clock skew: ``south_select`` is clocked at 757 ps, 120 ps after the mean of the top's registers (635 ps), and the queue entries at 578 to 584 ps. The select copies hang on ``u_output.u_south_gate``, which the ``u_output`` anchor holds in the east column, and the tree balance chooses a new tap for a gate only among the 16 tree nets nearest to it, none of which arrives early there.
+
+Tree balance with more candidates
+=================================
+
+A tree run that let the balance choose among the 40 nearest tree nets was worse and is not kept. More groups moved each round, and each move changes the load and arrival of the nets that others had chosen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidates
+     - worst offset before rounds 1, 2, 3 (ps)
+     - mean arrival after rounds 1, 2, 3 (ps)
+     - FIFO RAMs off the mean (ps)
+   * - 16 (kept)
+     - 103.0, 118.1, 125.0
+     - 634.1, 633.4, 632.7
+     - 63 to 93
+   * - 40
+     - 103.0, 172.6, 145.5
+     - 663.7, 680.4, 672.1
+     - 7 to 15 (three of the four RAMs; the run was stopped after them)
+
+Repair before global route
+==========================
+
+The route stage of commit d476db1 repaired slew with a 20% margin after global route. Each buffer it adds there is routed again, and it had not finished its first pass over 46,326 nets in 25 minutes. The repair now runs before global route on the placement estimate (``flow/texel_cache/route.tcl``): slew with a 25% margin and capacitance with 20%, then setup and hold (10 ps margin). On the crossbar placement's tree (old request register), it found 904 slew violations and inserted 1,280 buffers, and with the timing repair and 181 hold buffers the stage took 10 minutes to reach global route. Setup on the estimate went from -230.8 to -166.8 ps.
+
+Global route then overflowed 957 on 765 gcells (434 in the central channel, 320 over the banks). Timing on the global route's parasitics read -525.5 ps (setup) and -83.9 ps (hold), against -166.8 ps on the estimate. The release run of commit 49d5b60 read -468.7 ps on its global route and -275.1 ps after extraction, so the global route's figures are not taken as the routed result. The detailed router was stopped in its first pass (20% done after 21 minutes on 6 threads) to leave the cores to the release run, which routes the new placement.
+
+Timing ECO on the routed top
+============================
+
+A new stage (``flow/texel_cache/eco.tcl``, commit eca658e) does at the top what the bank's ECO does: it reads the routed top's extracted parasitics and swaps the LVT and RVT cells of every path within 10 ps of setup to SLVT. No cell moves and no wire changes. A cell whose output has less than 10 ps of hold slack keeps its flavour, and so do the tree's cells. SLVT is held to 20% of the cells. The GDS is built from its database.
+
+The first version read the hold slack of each cell right after the swap before it, which started a timing update each time and invalidated the path objects that it was still reading (a crash in ``PathExpanded``). Hold slack is now read for every candidate before the first swap.
+
+Tried on the routed top of the release run of commit 49d5b60 (not a sign-off of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - endpoints within 10 ps
+     - hold WNS (ps)
+   * - before
+     - -275.1
+     - -92.3
+     - 1,751
+     - -48.0
+   * - after (5,061 cells swapped, 2 minutes)
+     - -255.1
+     - -37.5
+     - 1,034
+     - -48.0
+
+The 20% bound stopped it in its first round: on that top the misses are too deep for a swap to close.
