@@ -248,6 +248,8 @@ B0 ECO
 
 B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 150 ps. It is a script on A0's routed databases that adds buffers, resizes cells and swaps Vt. RTL, clock tree, macros, pins and outlines stay frozen, at most 3% of instances are added and no cell moves more than 1 um. The bank ECO is one script on the master, checked in all four placements by the flat timing script. A0 is closed to A0's own targets, and leaves free sites near the RAM inputs and port registers for the B0 buffers.
 
+The bank's B0 starts from A0's routed database before fill and its extracted parasitics. B0's constraints differ from A0's only in the hold uncertainty and the data transition limit. The ECO first repairs transition to 150 ps with a 10% margin, then repairs hold to the 10 ps uncertainty with 4 ps of margin, and repairs setup only if it is lost. Cells that keep their footprint are locked during legalisation, so only new and widened cells move. The wires of every net whose pins or cells changed are removed and routed again incrementally, and fill is added last, as in A0. Sign-off judges B0 against A0's final database: logic, ports, pins, outline and clock tree must be unchanged, and the final netlist must prove equivalent to A0's synthesis.
+
 RTL freeze
 ==========
 
