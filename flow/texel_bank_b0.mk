@@ -18,7 +18,7 @@ bank-b0-views: $(B0_VIEWS)/written
 
 # A whole sign-off run of B0 records its figures in runs/signoff.csv, as A0's does.
 bank-b0-signoff: $(B0_DIR)/final.gds
-	signoff run signoff/texel_bank_b0.toml --record
+	signoff run signoff/texel_bank_b0.toml -j $(SIGNOFF_JOBS) --record
 
 # The project's size, Vt and ECO limits against A0, and a scan shift through every chain.
 bank-b0-checks: $(B0_DIR)/final.gds

@@ -28,14 +28,21 @@ step bank_final make bank-final
 step bank_views make bank-views
 step top_final make top-final
 
+# B0
+# The bank's B0 is an ECO on its A0 database, so it follows A0.
+step bank_b0 make bank-b0
+step bank_b0_views make bank-b0-views
+
 # SIGN-OFF
 # The top's levels check reads the bank's run, so the bank goes first.
 step bank_signoff make bank-signoff
+step bank_b0_signoff make bank-b0-signoff
 step top_signoff make top-signoff
 
 # OWN CHECKS
 step reset_check make check-reset
 step scan_bank make check-scan-bank
+step bank_b0_checks make bank-b0-checks
 step scan_top make check-scan-top
 step size_bank make check-size-bank
 step size_top make check-size-top
