@@ -36,6 +36,68 @@ if {[llength $fifo_rams] != 4} {
     error "expected four fakeregfile_64x64, found [llength $fifo_rams]"
 }
 
+# CLOCK GATE SPLIT
+# A gate whose registers spread over a long box gets a deep tree below it, so the builder clocks it
+# early and its enable loses that time: the fill register's gate (520 registers along 360 um of the
+# north strip) was clocked 326 ps before the reset register that feeds its enable, -146.6 ps. Such a
+# gate is copied once for each 100 um of its registers' box, each copy taking the registers of one
+# slice along the box's long side, with the same clock, enable and test enable.
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {[llength $sinks] < 64} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {int(ceil(($width + $height) / 100.0))}]
+    if {$parts < 2} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set per_part [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set slice [lrange $sinks [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
+        if {![llength $slice]} continue
+        set copy [odb::dbInst_create $block $master "[$inst getName]_part$part"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated getName]_part$part"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $slice {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $copy_net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $copy setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $slice]}]] [ord::microns_to_dbu [expr {$sum_y / [llength $slice]}]]
+        $copy setPlacementStatus PLACED
+    }
+    set kept [lrange $sinks 0 [expr {$per_part - 1}]]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]] / [llength $kept]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 2}]] / [llength $kept]}]
+    $inst setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+    puts [format "cts: %s split in %d, %d registers over %.0f x %.0f um" [$inst getName] $parts [llength $sinks] $width $height]
+    incr split_gates
+}
+puts "cts: $split_gates clock gates split"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # clk has one tree for the top's registers and a macro tree for the four bank clock pins, which
 # the builder starts early by the insertion delay in the bank's Liberty view (max_clock_tree_path)
