@@ -2,7 +2,7 @@
 Bank B0: hold and transition ECO
 =====================================
 
-B0 raises the hold uncertainty from 5 to 10 ps and lowers the data transition limit from 200 to 150 ps. This run takes the signed-off A0 bank of commit 34cf5fc (routed, timing ECO, before fill) through ``make bank-b0`` of commit 1fbbfb5, and then through sign-off with ``signoff/texel_bank_b0.toml``. A0 was not rebuilt: its databases and ``route.spef`` are those of that development build.
+B0 raises the hold uncertainty from 5 to 10 ps and lowers the data transition limit from 200 to 150 ps. This run takes the signed-off A0 bank of commit 34cf5fc (routed, timing ECO, before fill) through ``make bank-b0`` of commit c773416, and then through sign-off with ``signoff/texel_bank_b0.toml``. A0 was not rebuilt: its databases and ``route.spef`` are those of that development build.
 
 Cause
 =====

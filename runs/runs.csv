@@ -61,4 +61,4 @@ top_a0_crossbar,8391bcc,texel_cache,place,-43.2,-57.3,,62995,,38707,,"crossbar s
 top_a0_crossbar,d0b324e,texel_cache,cts,-230.9,-52378.8,3.6,,,,,"on the release run's routed bank views; 97 delay and 2957 hold buffers (3.4%)"
 top_a0_crossbar,d476db1,texel_cache,global_route,-468.7,,-98.5,893,,,,"ten iterations, non-default rule off 118 clock nets; before repair; run stopped in the repair"
 make_signoff_a0,49d5b60,texel_cache,final,-275.1,,-31.6,,907988,38449,,"sign-off OPEN with 20 passed; flat timing FAIL (func SS -275.1/-41.4, func FF hold -53.6); SLVT 6.8%, hold buffers 4.9%; whole run 5 h 10 min, 10 of 11 steps passed"
-bank_b0_eco,1fbbfb5,texel_bank,eco,13.8,0.0,2.9,,0,37768,,"B0 limits, hold uncertainty 10 ps and data slew 150 ps; 184 cells added (0.49%), 15 resized, largest move 0.270 um; worst slew 137.5 ps; SIGNOFF PASS with 27 checks; SLVT 6.1%, hold buffers 8.0%"
+bank_b0_eco,c773416,texel_bank,eco,13.8,0.0,2.9,,0,37768,,"B0 limits, hold uncertainty 10 ps and data slew 150 ps; 184 cells added (0.49%), 15 resized, largest move 0.270 um; worst slew 137.5 ps; SIGNOFF PASS with 27 checks; SLVT 6.1%, hold buffers 8.0%"

@@ -23,7 +23,7 @@ The design is **not signed off**. The figures below name the run and commit that
 - Bank, commits d78e29d and 34cf5fc: scan_en is held to its shift budget in the flow, slew after global route is repaired with a margin, and a timing ECO stage on the routed bank swaps the cells of paths within 10 ps to SLVT without moving a cell. The bank routes with no router marker, and its whole sign-off run ends SIGNOFF PASS with 27 checks: setup +14.1 ps, hold +1.7 ps, 26.2 mW, IR drop 0.35% (`runs/bank_a0_route.rst`, fourth route).
 - Top, commits 8391bcc, d0b324e and d476db1: the three output-crossbar stages are mapped as modules of their own and held in their regions of the plan during global placement. Placement setup went from -108.4 to -43.2 ps, and the global route after the tree overflows 893 (from 189,399 in the release run). The route stage's repair after global route and its detailed router have not yet run to their end, so the top has no new routed database (`runs/top_a0_crossbar.rst`, review finding R7).
 - Top grid, commit d0b324e: M8 every 10 um, M9 in bundles of three straps under the bumps, and M5 every 1.08 um over the FIFO RAMs. Its IR drop is not yet measured.
-- Bank B0, commit 1fbbfb5: an ECO on the signed-off A0 bank repairs transition to 150 ps and hold to the 10 ps uncertainty. It adds 184 cells (0.49%), moves no A0 cell more than 0.27 um and routes with no router marker. Its whole sign-off run against A0 ends SIGNOFF PASS with 27 checks: setup +13.8 ps, hold +2.9 ps, worst data slew 137.5 ps, logic, pins, outline and clock tree unchanged, and equivalence with A0's synthesis proved (`runs/bank_b0_eco.rst`). No top has been built on it.
+- Bank B0, commit c773416: an ECO on the signed-off A0 bank repairs transition to 150 ps and hold to the 10 ps uncertainty. It adds 184 cells (0.49%), moves no A0 cell more than 0.27 um and routes with no router marker. Its whole sign-off run against A0 ends SIGNOFF PASS with 27 checks: setup +13.8 ps, hold +2.9 ps, worst data slew 137.5 ps, logic, pins, outline and clock tree unchanged, and equivalence with A0's synthesis proved (`runs/bank_b0_eco.rst`). No top has been built on it.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit b28ff73.
 
@@ -60,13 +60,13 @@ Open:
 | hold at SS and FF, 5 ps uncertainty (A0) | met | bank +1.7 ps (commit 34cf5fc); top -31.6 ps at FF (release run) | sign-off slack |
 | data and clock transition | 200 ps and 100 ps | bank: met (commit 34cf5fc); top: 569 data pins over (650 ps), one clock pin at 112.9 ps at TT against sign-off's 60 ps (release run) | sign-off electrical and clocks |
 | SLVT share | at most 25% per level | bank 6.1% after the ECO (commit 34cf5fc), top 6.8% (release run) | size check on final.odb |
-| hold buffers | under 10% of cell area after B0 | bank 8.0% in A0 (commit 34cf5fc) and 8.0% in B0 (commit 1fbbfb5); top 4.9% in A0 (release run) | size check on final.odb |
+| hold buffers | under 10% of cell area after B0 | bank 8.0% in A0 (commit 34cf5fc) and 8.0% in B0 (commit c773416); top 4.9% in A0 (release run) | size check on final.odb |
 | bank outline and utilisation | about 2:1, 50% | 175.23 x 88.56 um (1.98:1), 51.6% routed (commit 34cf5fc) | size check |
 | top outline and channels | about 1.8:1, channels at most 12 um | 506.5 x 281.3 um (1.80:1), channels 11.88 and 11.83 um, 48.8% utilisation (release run) | top floorplan, size check |
 | scan chains | at most 500 flops | bank 11 chains, top 57 chains through the banks, longest 448; all shifted through on the release run's final databases, and the bank's 11 also on commit 34cf5fc's | make check-scan-bank, check-scan-top |
 | routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no marker; top on M2 to M7 with 907,988 router violations after one pass (release run); global route after the tree at 893 overflow on the crossbar placement | sign-off routing, route logs |
 | static IR drop | 1.0% bank, 2.0% top | bank 0.35% (commit 34cf5fc); top 3.73% (release run, the grid before commit d0b324e) | sign-off ir |
-| B0 ECO | hold uncertainty 10 ps, data transition 150 ps; at most 3% added, no move over 1 um | bank: hold +2.9 ps at FF, slew 137.5 ps, setup +13.8 ps, 0.49% added, largest move 0.27 um, SIGNOFF PASS (commit 1fbbfb5); top not started | bank B0 sign-off and size check |
+| B0 ECO | hold uncertainty 10 ps, data transition 150 ps; at most 3% added, no move over 1 um | bank: hold +2.9 ps at FF, slew 137.5 ps, setup +13.8 ps, 0.49% added, largest move 0.27 um, SIGNOFF PASS (commit c773416); top not started | bank B0 sign-off and size check |
 
 Timing and power figures that rest on the RAMs come from their typical-only Liberty views and are estimates.
 
