@@ -35,6 +35,70 @@ Changes (``flow/texel_cache/global_place.tcl``, commit eca658e):
 
 The request register's paths left the top of the list. After the tree, the worst paths are the strip copies of the crossbar select into the output queue (``south_select[7]`` to ``u_output.entries[828]``, -112.6 ps). They are clock skew: ``south_select`` is clocked at 757 ps, 120 ps after the mean of the top's registers (635 ps), and the queue entries at 578 to 584 ps. The select copies hang on ``u_output.u_south_gate``, which the ``u_output`` anchor holds in the east column, and the tree balance chooses a new tap for a gate only among the 16 tree nets nearest to it, none of which arrives early there.
 
+Strip select gates
+==================
+
+The clock gates of the two select copies (``u_output.u_north_gate`` and ``u_south_gate``) are now held at the east end of their strip's crossbar stage during global placement, and the rest of the output queue stays in the east column (commit 2924ca5). Their enable comes from the queue, 40 to 100 um away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build (5 threads, same views)
+     - placement WNS / TNS (ps)
+     - after the tree WNS / TNS (ps)
+     - hold after the tree (ps)
+     - mean register arrival at SS (ps)
+   * - request register in the west column
+     - -4.2 / -4.2
+     - -112.6 / -102,893
+     - +4.2
+     - 635.2
+   * - and the select gates with their stages
+     - -0.3 / -0.3
+     - -76.3 / -8,945
+     - +4.5
+     - 573.2
+
+A first try that held the 16 select registers of each copy together with their gate, spread over the stage's box, lengthened the data paths from the selects into the queue: placement read -47.8 ps and TNS -5,351 ps, so only the gates are held.
+
+The worst paths after the tree were then the core reset into the clock gate enables (``core_rst_n`` to ``u_fill.u_data_gate``, -76.3 ps) and the port-driven enables of the output queue and miss landing gates (``tex_ready``, ``l2req_ready``).
+
+Clock gate split
+================
+
+The fill register's gate drives 520 registers along 359 um of the north strip. The tree below it is deep, so the builder clocks the gate early (366 ps against 692 ps at ``core_rst_n``), and the reset into its enable loses that time. Before the tree, every gate whose registers spread over more than 100 um (half perimeter of their box) is now copied once for each further 100 um, each copy taking one slice of the registers along the box's long side, with the same clock, enable and test enable (``flow/texel_cache/cts.tcl``, commit 94406e7)::
+
+    cts: u_fill.u_data_gate.u_icg split in 4, 520 registers over 359 x 40 um
+    cts: u_head.u_head_gate.u_icg split in 4, 204 registers over 247 x 70 um
+    cts: u_output.g_entry\[0\].u_gate.u_icg split in 2, 576 registers over 50 x 145 um
+    cts: u_output.g_entry\[1\].u_gate.u_icg split in 2, 576 registers over 50 x 146 um
+    cts: u_output.u_head_gate.u_icg split in 2, 576 registers over 8 x 167 um
+    cts: u_request.u_input_gate.u_icg split in 2, 324 registers over 15 x 185 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (3 threads, same placement)
+     - WNS / TNS (ps)
+     - hold (ps)
+     - worst group offset in balance rounds 1, 2, 3 (ps)
+     - FIFO RAMs off the mean (ps)
+     - hold buffers
+   * - gates as synthesised
+     - -76.3 / -8,945
+     - +4.5
+     - 163.6, 127.1, 137.7
+     - 10 to 102
+     - 
+   * - gates split
+     - -85.5 / -1,267
+     - -0.6
+     - 120.4, 102.8, 59.3
+     - 2 to 10
+     - 3,289 (3.8% of cell area)
+
+The crossbar select paths left the list, and the worst paths are the core reset into the gate enables (-85.5 ps into the fill gate's first part) and the port-driven enables. The tree's hold repair left -0.6 ps, which the route stage's hold repair with its 10 ps margin takes up.
+
 Tree balance with more candidates
 =================================
 

@@ -348,6 +348,50 @@ foreach ram $fifo_rams {
 detailed_placement
 estimate_parasitics -placement
 
+# EARLY LAUNCH INTO GATE ENABLES
+# A gate's enable is captured at the gate, which the tree clocks before its registers, and the core
+# reset reaches every gate's enable from one register (-85.5 ps into the fill register's gate). Each
+# register that launches a setup miss into a gate enable is hung on the ungated tree net nearest to
+# it that arrives 60 to 150 ps before its own clock. Its paths into registers then have that much
+# less hold slack, which the hold repair below takes up.
+set early {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set end_iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    set start_iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$end_iterm eq "NULL" || $start_iterm eq "NULL"} continue
+    if {![string match ICG* [[[$end_iterm getInst] getMaster] getName]]} continue
+    set start_inst [$start_iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$start_inst getMaster] getName]]} continue
+    dict set early [$start_inst getName] $start_inst
+}
+set tree_nets [tree_nets $block {}]
+dict for {name inst} $early {
+    set clock_iterm [$inst findITerm CLK]
+    set own [arrival [iterm_pin $clock_iterm] SS]
+    lassign [$inst getLocation] inst_x inst_y
+    set best NULL
+    set best_distance 1e9
+    dict for {net driver} $tree_nets {
+        if {$net eq [$clock_iterm getNet]} continue
+        set time [arrival [get_pins [$driver getName]/Y] SS]
+        if {$time > $own - 60e-12 || $time < $own - 150e-12} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq "NULL"} {
+        puts "cts: no earlier tap for $name"
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    puts [format "cts: %s launched early from %s, %.0f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
 # CLOCK SLEW
 # A register clock pin over 90 ps at SS has the buffer or clock gate that drives it sized up, to keep
 # the 100 ps limit with room for the routed wires. A buffer that is already the largest (the south
