@@ -99,6 +99,31 @@ The fill register's gate drives 520 registers along 359 um of the north strip. T
 
 The crossbar select paths left the list, and the worst paths are the core reset into the gate enables (-85.5 ps into the fill gate's first part) and the port-driven enables. The tree's hold repair left -0.6 ps, which the route stage's hold repair with its 10 ps margin takes up.
 
+Early launch into gate enables
+==============================
+
+The core reset register (``core_rst_n``) feeds the enable of every clock gate, and the gates are clocked before it. After the balance, each register that starts a setup miss into a gate enable is now hung on the nearest ungated tree net that arrives 60 to 150 ps before its own clock (commit 298ce26). On the same placement, ``core_rst_n`` moved to a net 26 um away::
+
+    cts: core_rst_n$_DFF_P_ launched early from net54734, 26 um away
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (3 threads)
+     - WNS / TNS (ps)
+     - hold (ps)
+     - worst paths
+   * - gates split
+     - -85.5 / -1,267
+     - -0.6
+     - ``core_rst_n`` into the fill gates, -85.5 and -63.7
+   * - and early launch
+     - -60.3 / -1,319
+     - -0.6
+     - ``core_rst_n`` into the fill gate (-60.3), ``tex_ready`` and ``l2req_ready`` into the queue and landing gates (-43.6, -42.1), ``req_valid`` into the FIFO's allocation (-32.6)
+
+The ports' paths are budgets: ``tex_ready`` and ``l2req_ready`` arrive late in the cycle and go straight into the enables of gates that the tree clocks early.
+
 Tree balance with more candidates
 =================================
 

@@ -135,12 +135,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # DETAILED ROUTE
 # The detailed router takes its layers from set_routing_layers and refuses its own layer options
-# (DRT-0509), so M8 is taken back before it runs. On an overflowing global route its first pass
-# took up to 79 minutes and could not converge, so only that pass ran. With the route nearly clean,
-# it runs up to 24 passes, as in the bank. The database is written with any markers left, since
-# sign-off's routing and DRC checks judge the result.
+# (DRT-0509), so M8 is taken back before it runs. With 9,235 overflow left after global route, its
+# first pass left 37,654 markers in 22 minutes on 12 threads and each further pass took about 25, so
+# only the first pass runs until the global route is clean. The database is written with any markers
+# left, since sign-off's routing and DRC checks judge the result.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 24 \
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 1 \
     -save_guide_updates -verbose 1
 set drc_markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
