@@ -122,6 +122,8 @@ The core reset register (``core_rst_n``) feeds the enable of every clock gate, a
      - -0.6
      - ``core_rst_n`` into the fill gate (-60.3), ``tex_ready`` and ``l2req_ready`` into the queue and landing gates (-43.6, -42.1), ``req_valid`` into the FIFO's allocation (-32.6)
 
+In the release run of commit b533f89 the same step also moved ``rd_line[18]`` and ``rd_line[20]``, which sit behind a clock gate, onto an ungated tree net. They then loaded every cycle, and the top's sign-off failed equivalence (their next states), the RTL proof and gate-level simulation (wrong texels from the first read command) on that run. The step now moves only registers that are on the ungated tree already (commit after b533f89); the fixed step has not been through a routed build.
+
 The ports' paths are budgets: ``tex_ready`` and ``l2req_ready`` arrive late in the cycle and go straight into the enables of gates that the tree clocks early.
 
 Tree balance with more candidates
@@ -151,6 +153,18 @@ Repair before global route
 The route stage of commit d476db1 repaired slew with a 20% margin after global route. Each buffer it adds there is routed again, and it had not finished its first pass over 46,326 nets in 25 minutes. The repair now runs before global route on the placement estimate (``flow/texel_cache/route.tcl``): slew with a 25% margin and capacitance with 20%, then setup and hold (10 ps margin). On the crossbar placement's tree (old request register), it found 904 slew violations and inserted 1,280 buffers, and with the timing repair and 181 hold buffers the stage took 10 minutes to reach global route. Setup on the estimate went from -230.8 to -166.8 ps.
 
 Global route then overflowed 957 on 765 gcells (434 in the central channel, 320 over the banks). Timing on the global route's parasitics read -525.5 ps (setup) and -83.9 ps (hold), against -166.8 ps on the estimate. The release run of commit 49d5b60 read -468.7 ps on its global route and -275.1 ps after extraction, so the global route's figures are not taken as the routed result. The detailed router was stopped in its first pass (20% done after 21 minutes on 6 threads) to leave the cores to the release run, which routes the new placement.
+
+Global route of the new placement
+=================================
+
+``make signoff`` was started in a clean clone, and its top was restarted at global placement on commit 2924ca5 (west column request register and select gates with their stages, no gate split) with 12 threads. On the views of its own routed bank:
+
+- The tree ended at -90.7 ps, TNS -75.0 ns, hold +3.2 ps. The south select copies into the queue were again the worst paths (-90.7 ps), with ``core_rst_n`` into the gate enables at -88.5 ps.
+- The repair before global route took setup on the estimate to -89.4 ps (TNS -18.0 ns), hold +9.8 ps.
+- Global route overflowed 9,235 on 7,439 gcells: 5,076 over the banks, 2,357 in the central channel, 6 in the north strip. The crossbar placement's route had 957. M6 carried 6,019 of it and M2 1,812, most of it on gcells over the banks with no horizontal capacity. Timing on the global route read -890.3 ps.
+- The detailed router's first pass left 37,654 markers in 22 minutes. The second pass was at 40% and 28,652 after 10 minutes when the run was stopped, because up to 24 passes at that rate would not end within the session.
+
+The global route of the development build with the gate split and early launch (views of the bank of commit 49d5b60) gave the same picture, 8,618 overflow on 7,072 gcells (4,734 over the banks, 2,334 in the central channel). Both share the west column request register. Its 128 selects and sideband run from the west column to the FIFO RAMs by the shortest way, which is the central channel, already the fullest region, and the buffers that the repair puts on them land beside the banks. A development build that held the select registers at the west end of the south strip instead, so that their wires would run along the strip as the plan has it, placed at -58.0 ps and TNS -15.8 ns (the crossbar selects into the queue and ``core_rst_n`` into the landing gates), against -0.3 ps and -0.3 ns. It was stopped in its tree to leave memory to the release run, so its global route is not known, and the change is not kept. The overflow stays open (review finding R7).
 
 Timing ECO on the routed top
 ============================

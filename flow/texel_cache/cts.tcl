@@ -353,7 +353,9 @@ estimate_parasitics -placement
 # reset reaches every gate's enable from one register (-85.5 ps into the fill register's gate). Each
 # register that launches a setup miss into a gate enable is hung on the ungated tree net nearest to
 # it that arrives 60 to 150 ps before its own clock. Its paths into registers then have that much
-# less hold slack, which the hold repair below takes up.
+# less hold slack, which the hold repair below takes up. Only registers on the ungated tree move:
+# the first version also moved rd_line[18] and rd_line[20] off their gate, which sign-off's
+# equivalence and gate-level simulation caught.
 set early {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set end_iterm [sta::sta_to_db_pin [get_property $path endpoint]]
@@ -362,6 +364,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
     if {![string match ICG* [[[$end_iterm getInst] getMaster] getName]]} continue
     set start_inst [$start_iterm getInst]
     if {![regexp {^(SDF|DFF)} [[$start_inst getMaster] getName]]} continue
+    # A register behind a clock gate stays there: on the ungated tree it would load every cycle.
+    if {![ungated [[$start_inst findITerm CLK] getNet]]} continue
     dict set early [$start_inst getName] $start_inst
 }
 set tree_nets [tree_nets $block {}]

@@ -137,7 +137,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # The detailed router takes its layers from set_routing_layers and refuses its own layer options
 # (DRT-0509), so M8 is taken back before it runs. With 9,235 overflow left after global route, its
 # first pass left 37,654 markers in 22 minutes on 12 threads and each further pass took about 25, so
-# only the first pass runs until the global route is clean. The database is written with any markers
+# only passes 0 and 1 run until the global route is clean. The database is written with any markers
 # left, since sign-off's routing and DRC checks judge the result.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 1 \
