@@ -115,13 +115,18 @@ foreach {root ports} [list clk $core_chains ring_clk $ring_chains] {
     }
 }
 
-# A synchroniser's first stage must not end a chain, so such a flop swaps with the one before it.
+# A synchroniser's first stage must not end a chain, so the last flop that is not one moves to the
+# end. Swapping only the last two left the ring chain ending on a first stage when two of them came
+# last, and sign-off's crossings check failed.
 proc fix_chain_end {members} {
-    set last [lindex $members end]
-    if {[string match *first_stage* [$last getName]] && [llength $members] > 1} {
-        set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *first_stage* [[lindex $members $index] getName]]} break
     }
-    return $members
+    if {$index < 0 || $index == [llength $members] - 1} {
+        return $members
+    }
+    set flop [lindex $members $index]
+    return [concat [lreplace $members $index $index] [list $flop]]
 }
 
 # A netlist with split ports stores bus bits escaped (scan_in\[0\]).
