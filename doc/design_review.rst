@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - North strip of at least 30 um and south strip of at least 20 um, outline re-derived at 1.8:1, each region at most 60% of its tracks.
      - top global route with no overflow, congestion map in the run record
-     - open: the strips are 54 and 36 um, the units' registers are held in their regions, and the three output-crossbar stages are now held in the north strip, the south strip and the east column. The global route after the tree overflows 893 (710 gcells, 381 of them in the central channel), from 189,399 in the release run, but no detailed route has run on it yet (runs/top_a0_crossbar.rst)
+     - open: the strips are 54 and 36 um, the units' registers and the three output-crossbar stages are held in their regions, and the crossbar placement's global route after the tree overflowed 893. With the request register in the west column its 128 selects and sideband cross the central channel, and the release run of commit b533f89 overflowed 9,264 and left 14,199 router markers after two detailed passes (runs/top_a0_crossbar.rst, runs/top_a0_west.rst, runs/make_signoff_a0b.rst)
    * - R8
      - A bank of 172 x 86 um with about 3,300 um2 of cells and 3,112 um2 of RAM is at 43%, and outlines freeze for B0.
      - serious

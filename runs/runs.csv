@@ -62,3 +62,11 @@ top_a0_crossbar,d0b324e,texel_cache,cts,-230.9,-52378.8,3.6,,,,,"on the release 
 top_a0_crossbar,d476db1,texel_cache,global_route,-468.7,,-98.5,893,,,,"ten iterations, non-default rule off 118 clock nets; before repair; run stopped in the repair"
 make_signoff_a0,49d5b60,texel_cache,final,-275.1,,-31.6,,907988,38449,,"sign-off OPEN with 20 passed; flat timing FAIL (func SS -275.1/-41.4, func FF hold -53.6); SLVT 6.8%, hold buffers 4.9%; whole run 5 h 10 min, 10 of 11 steps passed"
 bank_b0_eco,c773416,texel_bank,eco,13.8,0.0,2.9,,0,37768,,"B0 limits, hold uncertainty 10 ps and data slew 150 ps; 184 cells added (0.49%), 15 resized, largest move 0.270 um; worst slew 137.5 ps; SIGNOFF PASS with 27 checks; SLVT 6.1%, hold buffers 8.0%"
+top_a0_west,eca658e,texel_cache,place,-4.2,-4.2,,,,,,"request register and acceptance logic in the west column; development build on the views of the bank of commit 49d5b60"
+top_a0_west,2924ca5,texel_cache,cts,-76.3,-8944.6,4.5,,,,,"strip select gates at their stages; development build"
+top_a0_west,94406e7,texel_cache,cts,-85.5,-1267.2,-0.6,,,,,"clock gates over 100 um split; development build; 3289 hold buffers (3.8%)"
+top_a0_west,298ce26,texel_cache,cts,-60.3,-1319.0,-0.6,,,,,"early launch of core_rst_n; development build"
+make_signoff_a0b,2924ca5,texel_cache,detailed_route,,,,9235,37654,,,"first detailed pass after a global route overflowing 9235; stopped in the second pass"
+make_signoff_a0b,b533f89,texel_bank,final,14.1,0.0,1.7,,0,37584,,"SIGNOFF PASS with 26 checks (lock not applicable in a clone)"
+make_signoff_a0b,b533f89,texel_bank_b0,final,13.8,0.0,2.9,,0,37768,,"SIGNOFF PASS with 27 checks; 184 cells added, largest move 0.270 um"
+make_signoff_a0b,b533f89,texel_cache,final,-510.2,-168043.3,-46.6,9264,14199,45206,,"SIGNOFF FAIL, 16 passed; equiv/rtl/gatesim/power fail from the early launch of rd_line[18] and [20], crossings from a chain end; SLVT 20.0%"

@@ -32,16 +32,15 @@ texel_bank_b0,wire_length_um,301518
 texel_cache,bench_cycles,2892
 texel_cache,bench_hit_latency_cycles,10
 texel_cache,bench_hit_quads_per_kcycle,1000
-texel_cache,cell_area_um2,5376.62
+texel_cache,cell_area_um2,6358.45
 texel_cache,core_area_um2,140807
 texel_cache,die_area_um2,142504
 texel_cache,excepted_endpoints,288
 texel_cache,exceptions,18
-texel_cache,hold_slack_ns,-0.031573
+texel_cache,hold_slack_ns,-0.046552
 texel_cache,max_delays_ns,15.943
 texel_cache,period_ns,0.943
-texel_cache,power_mw,163.031
-texel_cache,setup_slack_ns,-0.275095
-texel_cache,synth_cells,17397
-texel_cache,timed_endpoints,29130
-texel_cache,wire_length_um,1.49002e+06
+texel_cache,setup_slack_ns,-0.510187
+texel_cache,synth_cells,19035
+texel_cache,timed_endpoints,29148
+texel_cache,wire_length_um,1.97695e+06
