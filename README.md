@@ -40,7 +40,7 @@ Closed:
 - The bank, revision B0: `SIGNOFF PASS texel_bank_b0` with 27 checks in the development build of commit c773416 and again in the release run of commit b533f89, where `make bank-b0` rebuilt it from the release's own A0 bank.
 - `make signoff` rebuilds and signs off both levels from a clean checkout, and since commit bb82671 also builds, signs off and checks the bank's B0.
 - The project's own checks: scan shift through every bank and top chain, the four-state reset check, and the size and Vt check at both levels (release run of commit b533f89, `runs/make_signoff_a0b.rst`).
-- CI (`make ci`, about 30 minutes): bench, coverage and mutants at both levels, the four-state reset check and its broken case, the stale-fill check's broken case, the reference model, the bank through detailed placement with its floorplan and scan rules, and early sign-off at both levels. It passed 9 of 9 on a clean clone of commit f8a9cef.
+- CI (`make ci`, about 30 minutes): bench, coverage and mutants at both levels, the four-state reset check and its broken case, the stale-fill check's broken case, the reference model, the bank through detailed placement with its floorplan and scan rules, and early sign-off at both levels. It passed 9 of 9 on a clean clone of commit b87546b (16 minutes on 8 threads).
 
 Open:
 
