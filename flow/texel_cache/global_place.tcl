@@ -22,10 +22,13 @@ require_supply_grid
 # and the west end of the output queue into the central channel, which then had no room for the
 # wires that must run along it. The registers of each unit are held on a grid in its region of the
 # plan during global placement, and its logic follows them. They are free again for legalisation.
-# The word selects and sideband of the request register (select_*) stay with the rest of that
-# register in the west column, as the plan has it; their 128 wires run along the south strip to the
-# FIFO RAMs. Held beside the FIFO RAMs instead, they took a copy of the request register's clock
+# The selects and sideband of the request register (select_*) stay with the rest of that register
+# in the west column, as the plan has it; their wires run along the south strip to the FIFO's write
+# registers. Held beside the FIFO RAMs instead, they took a copy of the request register's clock
 # gate with them, and its enable, computed at the west edge, crossed the die: -230.9 ps after the tree.
+# The enable synchroniser sits in the west column with the acceptance logic that it gates, since its
+# input comes from the ring clock and may take a whole core period. The head's copy of the pending
+# vectors sits above the result queues, beside the issue decision.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 proc um {value} { ord::dbu_to_microns $value }
@@ -45,6 +48,8 @@ set anchor_boxes [list \
     {^bank_fill_}        [list [um [$north_box xMin]] [expr {[um [$core yMax]] - 18}] $array_east [expr {[um [$core yMax]] - 4}]] \
     {^north_rst_n\$}     [list [expr {$channel_x - 2}] [expr {$strip_y + 32}] [expr {$channel_x + 2}] [expr {$strip_y + 36}]] \
     {^east_rst_n\$}      [list [expr {$array_east + 36}] [expr {$channel_y - 2}] [expr {$array_east + 54}] [expr {$channel_y + 2}]] \
+    {^u_enable_sync\.}   [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 4}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 4}]] \
+    {^u_head\.pending_copy\[} [list [expr {$array_east + 2}] [expr {$channel_y + 22}] [expr {$array_east + 22}] [expr {$channel_y + 54}]] \
     {^select_}           [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y - 8}]]]
 
 set anchored {}
@@ -213,15 +218,28 @@ set north_texel [bit_nets {^north_texel\[\d+\]$}]
 set south_texel [bit_nets {^south_texel\[\d+\]$}]
 set strip_nets {}
 foreach entry [concat $north_texel $south_texel] { lappend strip_nets [lindex $entry 1] }
+# Each bit's strip register sits at the end of its stage's column, so the stage output reaches it on
+# a short wire and the register drives the long wire to the east column.
+proc with_registers {cones pattern} {
+    set held {}
+    foreach {bit cells} $cones {
+        set registers [cells_named [string map [list BIT $bit] $pattern]]
+        if {[llength $registers] != 1} {
+            error "anchors: [llength $registers] registers match [string map [list BIT $bit] $pattern]"
+        }
+        lappend held $bit [concat $cells $registers]
+    }
+    return $held
+}
 set east_x0 [expr {$channel_x + 32}]
-anchor_by_pin [bit_cones $north_texel {}] [texel_pin_x u_bank1] \
+anchor_by_pin [with_registers [bit_cones $north_texel {}] {^north_staged\[BIT\]\$}] [texel_pin_x u_bank1] \
     [list $east_x0 [expr {$strip_y + 2}] $array_east [expr {$strip_y + 22}]] \
     {^north_select\[(\d+)\]\$_DFF} "the north strip's crossbar stage"
-anchor_by_pin [bit_cones $south_texel {}] [texel_pin_x u_bank3] \
+anchor_by_pin [with_registers [bit_cones $south_texel {}] {^south_staged\[BIT\]\$}] [texel_pin_x u_bank3] \
     [list $east_x0 [expr {[um [$core yMin]] + 4}] [expr {$array_east - 62}] [expr {[um [$south_box yMin]] - 4}]] \
     {^south_select\[(\d+)\]\$_DFF} "the south strip's crossbar stage"
 # OUTPUT QUEUE BY BIT
-# The last crossbar stage, the four queue entries and the texel register of each bit are held on one
+# The last crossbar stage, the five queue entries and the texel register of each bit are held on one
 # row, with the bits in the order of their tex_data and tex_sideband pins. Held in name order on a
 # grid, each arriving bit's five loads spread over the column's 169 um, and the stage's gate took
 # 350 ps to drive them on the tree of commit 99a9a77.
@@ -272,7 +290,7 @@ foreach entry $queue_bits {
         incr held [llength $cone]
     }
     set entries {}
-    for {set e 0} {$e < 4} {incr e} {
+    for {set e 0} {$e < 5} {incr e} {
         set index [expr {$e * 576 + $bit}]
         if {![dict exists $queue_cells u_output.entries $index]} { error "anchors: no register u_output.entries\[$index\]" }
         lappend entries [dict get $queue_cells u_output.entries $index]
@@ -283,7 +301,7 @@ foreach entry $queue_bits {
     if {![dict exists $queue_cells $bus $index]} { error "anchors: no register $bus\[$index\]" }
     set texel [list [dict get $queue_cells $bus $index]]
     hold_row $texel [expr {[um [$core xMax]] - 12}] [expr {[um [$core xMax]] - 2}] $y
-    incr held 5
+    incr held 6
     incr rank
 }
 puts "anchors: $held cells of the last crossbar stage, the queue entries and the texel register, by bit"
@@ -308,22 +326,26 @@ anchor_cells [cells_named {^u_output\.u_north_gate\.}] \
 anchor_cells [cells_named {^u_output\.u_south_gate\.}] \
     [list [expr {$array_east - 74}] [expr {[um [$core yMin]] + 4}] [expr {$array_east - 62}] [expr {[um [$south_box yMin]] - 4}]] \
     "the south select gate"
+# The gate of each strip register sits in the middle of its stage, and the tree splits it along the
+# stage (cts, clock gate split).
+set north_middle [expr {($east_x0 + $array_east) / 2}]
+set south_middle [expr {($east_x0 + $array_east - 62) / 2}]
+anchor_cells [cells_named {^u_north_stage_gate\.}] \
+    [list [expr {$north_middle - 6}] [expr {$strip_y + 2}] [expr {$north_middle + 6}] [expr {$strip_y + 22}]] "the north strip register's gate"
+anchor_cells [cells_named {^u_south_stage_gate\.}] \
+    [list [expr {$south_middle - 6}] [expr {[um [$core yMin]] + 4}] [expr {$south_middle + 6}] [expr {[um [$south_box yMin]] - 4}]] \
+    "the south strip register's gate"
 
 # SELECT WIRES ALONG THE SOUTH STRIP
-# The request register's word selects and sideband (128 bits) sit in the west column and are
-# written into the FIFO RAMs in the east column. Left to wire length, their wires took the
-# straight way through the central channel, whose tracks the pending vectors, results, read
+# The request register's selects and sideband sit in the west column and are registered again by
+# the FIFO's write stage beside its RAMs in the east column. Left to wire length, their wires took
+# the straight way through the central channel, whose tracks the pending vectors, results, read
 # commands and lookups already use: global route overflowed 9,264 (2,315 gcells in the central
 # channel, 5,295 over the banks) against 893 with the selects beside the RAMs. Each select wire is
 # therefore given two points on the south strip: its driver (the inverter after the register's QN)
-# is held at the strip's west end, and a buffer inserted before the RAM pins is held at its east
-# end. Both legs to and from the strip run in the west and east columns, and repair buffers the
-# strip leg along the strip. The register, its clock gate and the acceptance logic stay where
-# they were.
-set fifo_ram_ids {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { dict set fifo_ram_ids [$inst getId] 1 }
-}
+# is held at the strip's west end, and a buffer inserted before the write register is held at its
+# east end. Both legs to and from the strip run in the west and east columns, and repair buffers
+# the strip leg along the strip.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -333,33 +355,40 @@ proc driver_of {net} {
 proc is_select_register {inst} {
     expr {[is_register $inst] && [regexp {^select_} [string map {\\ ""} [$inst getName]]]}
 }
+proc is_write_register {inst} {
+    expr {[is_register $inst] && [regexp {^u_fifo\.write_} [string map {\\ ""} [$inst getName]]]}
+}
+set select_registers 0
+foreach inst [$block getInsts] {
+    if {[is_select_register $inst]} { incr select_registers }
+}
 set select_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set ram_loads {}
+    set write_loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $fifo_ram_ids [[$iterm getInst] getId]]} { lappend ram_loads $iterm }
+        if {[$iterm isInputSignal] && [is_write_register [$iterm getInst]]} { lappend write_loads $iterm }
     }
-    if {![llength $ram_loads]} continue
+    if {![llength $write_loads]} continue
     set driver [driver_of $net]
     if {$driver eq ""} continue
     set source [$driver getInst]
     if {[is_select_register $source]} {
-        lappend select_nets [list $net $ram_loads ""]
+        lappend select_nets [list $net $write_loads ""]
         continue
     }
-    # One inverter or buffer between the register and the RAM.
+    # One inverter or buffer between the two registers.
     if {![regexp {^(INV|BUF)} [[$source getMaster] getName]]} continue
     foreach input [$source getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
         set upstream [driver_of [$input getNet]]
         if {$upstream ne "" && [is_select_register [$upstream getInst]]} {
-            lappend select_nets [list $net $ram_loads $source]
+            lappend select_nets [list $net $write_loads $source]
         }
     }
 }
-if {[llength $select_nets] != 128} {
-    error "select wires: expected 128 nets from select_* registers to the FIFO RAMs, found [llength $select_nets]"
+if {[llength $select_nets] != $select_registers} {
+    error "select wires: $select_registers select_* registers, but [llength $select_nets] nets from them to the FIFO's write registers"
 }
 set select_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc buffer_loads {net loads name} {
@@ -380,7 +409,7 @@ set index 0
 foreach entry $select_nets {
     lassign $entry net loads source
     if {$source eq ""} {
-        # The register drives the RAM directly: a buffer takes the strip's west point.
+        # The register drives the write register directly: a buffer takes the strip's west point.
         set source [buffer_loads $net $loads select_path_west_$index]
         set net [[$source findITerm Y] getNet]
     }

@@ -1,8 +1,8 @@
 # SCAN STITCH
 # The bank chains already reach ports 0 to 43 in the RTL. The top's core-clock flops fill chains
-# 44 to 55 and its ring-clock flops chain 56. SDFHx1 has only QN, so every stage inverts.
-set core_chains {44 45 46 47 48 49 50 51 52 53 54 55}
-set ring_chains {56}
+# 44 to 60 and its ring-clock flops chain 61. SDFHx1 has only QN, so every stage inverts.
+set core_chains {44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60}
+set ring_chains {61}
 set chain_limit 500
 set chain_plan 450
 set band_height 5.4
