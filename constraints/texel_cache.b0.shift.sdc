@@ -28,16 +28,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Ring ports and scan chain 56 on ring_clk, every other port on clk, all at 100 MHz
-set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[56]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[56]}]
+# Ring ports and scan chain 61 on ring_clk, every other port on clk, all at 100 MHz
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[61]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[61]}]
 set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 set core_inputs [get_ports {rst_n req_valid req_line_valid* req_line_addr* req_texel_slot* req_texel_word* req_sideband* tex_ready l2req_ready fill_*}]
 set core_outputs [get_ports {req_ready tex_valid tex_data* tex_sideband* l2req_valid l2req_addr* l2req_line_id*}]
-for {set chain 0} {$chain < 56} {incr chain} {
+for {set chain 0} {$chain < 61} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }

@@ -47,10 +47,10 @@ set_output_delay {*}$core -max 500 [get_ports {l2req_valid l2req_addr* l2req_lin
 set_output_delay {*}$core -min 0 [get_ports {l2req_valid l2req_addr* l2req_line_id*}]
 
 # Core reset and scan ports, south
-# Chains 0 to 55 hold core-clock flops. Chain 56 holds the ring node's flops and goes with the ring ports.
+# Chains 0 to 60 hold core-clock flops. Chain 61 holds the ring node's flops and goes with the ring ports.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 56} {incr chain} {
+for {set chain 0} {$chain < 61} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -64,8 +64,8 @@ set_output_delay {*}$core -max 380 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # Register ring, south, on ring_clk
-set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[56]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[56]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[61]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[61]}]
 set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs

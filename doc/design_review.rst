@@ -117,3 +117,22 @@ The plan was reviewed before design work against the requirements alone, by read
      - signoff bench, coverage and mutants, the four-state reset check, the top's equivalence run, and the tree's setup report
      - partly: bench, coverage, mutants and the reset check pass on commit 5ce93d4; the tree is read on the top's next build
 
+   * - R18
+     - After the tree, on the flow's wire estimates calibrated against sign-off's extraction of an earlier routed top, the top missed setup by up to 465 ps at about 3,300 endpoints. Each failing path leaves a register or port in one region and crosses most of the 506 x 281 um die in one cycle, and a path from a bank pin has about 500 ps left after the bank's 360 to 460 ps from clock pin to output. The worst families were these:
+
+       - ``req_valid`` and the request stage's credits to the FIFO's ``allocated``, ``result_index`` and full flag, -465 ps at 8 endpoints
+       - bank ``pending`` pins to the issue decision, -375 ps at about 25
+       - bank texel pins to the output queue entries and ``tex_data``, -325 ps at about 2,000
+       - the fill register to the bank ``fill_data`` pins, -323 ps at about 80
+       - ``tex_ready`` to the texel register, the queue entries, their gate enables and the output credits, -316 ps at about 520
+       - ``north_select`` to the output queue entries, -292 ps at about 140
+       - bank results to the counters' increments, -292 ps at about 6
+       - the request register to the FIFO write data, -257 ps at about 100
+       - bank ``miss_valid`` to the miss arbiter's landing gates and ``l2req_addr``, -226 ps at about 60
+       - ``fill_bank`` to the bank ``rd_valid`` pins, -213 ps at 2
+       - ``enable_sync`` to the request gate enable and ``req_ready``, -210 ps at 3
+       - the request register to the bank ``lk_tag`` pins, -191 ps at about 60
+     - serious
+     - The request stage counts 64 FIFO credits and gets one back two edges after the head reads an entry, so acceptance no longer waits on the FIFO. The slot routing moves ahead of the request register. The FIFO registers its selects and sideband and writes them at edge 3. The head decides issue on a registered copy of the pending vectors. Each strip registers its crossbar stage, so hit latency goes from 10 to 11 cycles, the output credits from 5 to 6 and the output queue from 4 to 5 entries behind the texel register. The texel register's source no longer depends on ``tex_ready``, and the counters register their inputs. Read before its RTL, the change was accepted with three amendments. The strip registers replace a landing register in the east column, which would still have crossed the die from the bank pins in one cycle. The copy of the enable in the west column was dropped, because it broke a reset rule of the interface with either reset value, and the flow places the enable synchroniser in the west column instead. The top takes 17 core chains, because 15 would exceed the 450 planned. The fill, miss and fill conflict paths are left to the floorplan.
+     - signoff bench, coverage and mutants, the four-state reset check, the Murphi pipeline model, and the top's next tree
+     - open: RTL written, checks pending

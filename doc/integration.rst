@@ -78,13 +78,13 @@ Pins on the west and east edges are on M4 and M6, and pins on the north and sout
      - south
      - M3
      - 251.7 to 255.0
-   * - ``scan_en``, ``scan_in[56:0]``, ``scan_out[56:0]``
-     - 115
+   * - ``scan_en``, ``scan_in[61:0]``, ``scan_out[61:0]``
+     - 125
      - south
      - M3, M5
      - 0.6 to 306.3
 
-The 1,628 signal pins of the LEF match the ports of the interface note.
+The ports of the interface note give 1,638 signal pins. The positions above are those of the release run's LEF, which has 1,628 because its scan ports were 57 bits wide.
 
 Clocks
 ======
@@ -132,10 +132,10 @@ The budgets are the delays outside the ports, at a ``BUFx2_ASAP7_75t_R`` driver 
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ring_clk
      - 2000
-   * - ``rst_n``, ``scan_in[55:0]``, ``scan_out[55:0]``
+   * - ``rst_n``, ``scan_in[60:0]``, ``scan_out[60:0]``
      - clk
      - 380
-   * - ``scan_in[56]``, ``scan_out[56]``
+   * - ``scan_in[61]``, ``scan_out[61]``
      - ring_clk
      - 2000
 
@@ -170,7 +170,7 @@ We check power-up with both resets low together for 8 ring cycles (Texel cache c
 Scan
 ====
 
-The block has 57 scan chains of SDFHx1 flops, shifted with ``scan_en`` at 1. ``scan_en`` is held at 0 in functional mode.
+The block has 62 scan chains of SDFHx1 flops, shifted with ``scan_en`` at 1. ``scan_en`` is held at 0 in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +181,14 @@ The block has 57 scan chains of SDFHx1 flops, shifted with ``scan_en`` at 1. ``s
    * - 0 to 43
      - the banks' 11 chains each, bank ``b`` chain ``i`` on port ``11*b + i``
      - clk
-   * - 44 to 55
+   * - 44 to 60
      - the top's core-clock flops
      - clk
-   * - 56
+   * - 61
      - the top's ring-clock flops
      - ring_clk
 
-The chains hold 20,997 flops in all, the longest 448 against the limit of 500, and every chain shifted through on the release run's final databases (Release run of commit b533f89: A0 and B0, section Own checks). The flow writes the order of each chain to ``build/texel_cache/scan_chains.txt`` and ``build/texel_bank/scan_chains.txt``.
+The release run's top had 57 chains, 13 of them its own. They held 20,997 flops in all, the longest 448 against the limit of 500, and every chain shifted through on its final databases (Release run of commit b533f89: A0 and B0, section Own checks). The 62 chains have not yet been stitched. The flow writes the order of each chain to ``build/texel_cache/scan_chains.txt`` and ``build/texel_bank/scan_chains.txt``.
 
 Power
 =====

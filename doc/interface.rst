@@ -30,10 +30,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[56:0]``
+   * - ``scan_in[61:0]``
      - in
      - scan chain inputs
-   * - ``scan_out[56:0]``
+   * - ``scan_out[61:0]``
      - out
      - scan chain outputs
 
@@ -51,7 +51,7 @@ The first cycle after a domain's internal reset ends is an ordinary cycle. ``req
 
 The L2 crossbar is not reset with the cache. Its port must discard the answers to requests from before a core reset, as given under L2 fill port.
 
-Scan ports are held at ``scan_en`` = 0 in functional mode. ``scan_out`` is driven low until scan chains are stitched. Chains 0 to 43 are those of the banks (bank ``b``, chain ``i`` on port ``11*b + i``), chains 44 to 55 hold the top's core-clock flops and chain 56 holds its ring-clock flops.
+Scan ports are held at ``scan_en`` = 0 in functional mode. ``scan_out`` is driven low until scan chains are stitched. Chains 0 to 43 are those of the banks (bank ``b``, chain ``i`` on port ``11*b + i``), chains 44 to 60 hold the top's core-clock flops and chain 61 holds its ring-clock flops.
 
 Request port (west)
 ===================
@@ -86,9 +86,9 @@ Request port (west)
 
 A line address names a 64-byte line. Its bits [1:0] select the bank, bits [5:2] the set and bits [39:6] form the tag. The address unit tiles each quad so that at most one valid slot falls in each bank. Slots may be listed in any order.
 
-The reorder FIFO holds 64 quads, from acceptance until their texels enter the output queue.
+The reorder FIFO has 64 entries, counted by 64 FIFO credits in the request stage. An accepted quad takes a credit, and the credit returns two edges after the head reads the quad's entry. With all 64 credits taken and a request held valid, a head read at edge R lets the request be accepted at edge R+2, unless another condition below holds it.
 
-``req_ready`` is high when the core domain is out of reset, the cache is enabled, the reorder FIFO has a free entry, every bank has a lookup credit and no invalidate marker is being sent in that cycle. It does not depend on ``req_valid``.
+``req_ready`` is high when the core domain is out of reset, the cache is enabled, a FIFO credit is left, every bank has a lookup credit and no invalidate marker is being sent in that cycle. It does not depend on ``req_valid``.
 
 A request with two or more valid slots in one bank breaks the interface. It is still accepted and leaves in order with its sideband. Of the slots in that bank, the one with the lowest number is looked up, and every texel whose slot maps to that bank reads that line. Later quads are not affected.
 
@@ -120,7 +120,7 @@ Quads leave in acceptance order, one per transfer. Texel ``t`` of a quad is word
 
 The data returned for a line is the data of the fill that answered the miss which brought the line in. The L2 may return fills in any order and after any delay.
 
-With every line a hit, nothing queued ahead and ``tex_ready`` high, a quad's texel transfer completes 10 cycles after its request transfer (the specification's limit is 13). With all hits and ``tex_ready`` high, one quad leaves in every cycle.
+With every line a hit, nothing queued ahead and ``tex_ready`` high, a quad's texel transfer completes 11 cycles after its request transfer (the specification's limit is 13). With all hits and ``tex_ready`` high, one quad leaves in every cycle.
 
 ``tex_ready`` may be low for any time. The cache then stops accepting requests once its queues fill, and loses nothing.
 

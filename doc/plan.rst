@@ -20,14 +20,14 @@ Each bank contains:
 - word select into a 512-bit bank texel register (16 slots, each one of 16 words)
 - the 64 pending bits as an output
 
-The top contains the request stage, four result queues, the miss landing buffers and round-robin miss arbiter with the L2 request register, the fill register and distributor, the reorder FIFO (four ``texel_fifo_ram``, one ``fakeregfile_64x64`` each) with its head and read control, the output crossbar and its 5-entry output queue, the hit and miss counters, and the ring node with its crossings.
+The top contains the request stage, four result queues, the miss landing buffers and round-robin miss arbiter with the L2 request register, the fill register and distributor, the reorder FIFO (four ``texel_fifo_ram``, one ``fakeregfile_64x64`` each) with its write stage, head and read control, the output crossbar with a register in each strip, the output queue of five entries behind the texel register, the hit and miss counters, and the ring node with its crossings.
 
 TAG_ENTRIES sets the tag array size, 16 sets of TAG_ENTRIES / 16 ways. The plan allowed 48 to 64, to be chosen from the first synthesis. The first synthesis of the bank gave 34,442 cells at 64 entries and 30,674 at 48, against the estimate of 26,000, so we use 48 (3 ways). Throughput is one quad per cycle at either size.
 
 Pipeline
 ========
 
-A hit with nothing queued ahead passes these registers. The texel transfer completes 10 cycles after the request transfer, against the specification's limit of 13.
+A hit with nothing queued ahead passes these registers. The texel transfer completes 11 cycles after the request transfer, against the specification's limit of 13.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +63,17 @@ A hit with nothing queued ahead passes these registers. The texel transfer compl
      - bank texel register
      - bank
    * - 10
+     - strip registers after the north and south crossbar stages
+     - top, north and south strips
+   * - 11
      - texel register, head of the output queue
      - top, east
 
-No top-level wire needs a repeater flop. The longest is from the bank texel pins to the east column, about 510 um or 300 ps at SS, so the three spare cycles stay unused.
+The bank takes 360 to 460 ps from its clock pin to a texel, result or pending pin, and the extracted wire across the die adds up to about 300 ps, so a path from a bank pin to the far side of the die cannot close in one cycle. Such paths therefore end at a register before they cross (review finding R18). The strip registers after the north and south crossbar stages take one of the three spare cycles of hit latency. The head's copy of the pending vectors and the counters' input register add none to a hit. A quad that waits for a fill leaves one cycle later, and the counters count one cycle later.
 
-Every credit pool equals the length of its loop in registers, counted in the RTL. A flop added to a loop later adds an entry to its pool.
+Off the hit path, the request register holds the slot routing that the banks and the FIFO use, and the FIFO registers the selects and sideband in its write stage at edge 2 and writes them into their RAMs at edge 3. Results are written at edge 4 at the earliest, and the head reads only entries with results, so it never reads a select that is not yet written.
+
+Every credit pool but the FIFO's equals the length of its loop in registers, counted in the RTL. A flop added to one of these loops later adds an entry to its pool. The FIFO's pool is sized by its RAMs, and its loop of 6 cycles is far shorter.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +91,11 @@ Every credit pool equals the length of its loop in registers, counted in the RTL
      - 4
      - miss push, landing buffer pop and credit return, 4 cycles
    * - output credits
-     - 5
-     - issue decision to credit return, 5 cycles
+     - 6
+     - issue decision to credit return, 6 cycles, held by the texel register and 5 queue entries
+   * - FIFO credits
+     - 64
+     - sized by the RAMs. A credit is taken at acceptance and returns two edges after the head reads the entry
 
 Fill writes and read commands reach a bank's RAMs through the same number of registers (top fill register and head register, then the bank's fill and read command registers). A fill in the top's fill register therefore blocks issue of a head quad that uses that bank in the same cycle, and fills never wait.
 
@@ -125,15 +133,15 @@ Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous 
      - result queues, reorder FIFO, head and read control, output stage and queue
    * - ``north_rst_n``
      - north strip
-     - miss arbiter with its landing buffers and L2 request register, fill register, north strip select gate
+     - miss arbiter with its landing buffers and L2 request register, fill register, north strip select and strip register gates
    * - ``core_rst_n``
      - south strip
-     - counters, invalidate and snapshot handshakes, CORE_READY, south strip select gate
+     - counters, invalidate and snapshot handshakes, CORE_READY, south strip select and strip register gates
    * - ``port_open``
      - (free)
      - masks the valid outputs, low for one more cycle after release
 
-The banks take the synchroniser's output directly, since each bank has its own distribution register. ``texel_clock_gate`` opens for its enable, for ``scan_en`` and during reset, so that reset reaches flops behind a closed gate. Each gate takes its reset term from the register of the module that owns it, and the output stage's two strip select gates from the strips' registers.
+The banks take the synchroniser's output directly, since each bank has its own distribution register. ``texel_clock_gate`` opens for its enable, for ``scan_en`` and during reset, so that reset reaches flops behind a closed gate. Each gate takes its reset term from the register of the module that owns it. The output stage's two strip select gates and the gates of the two strip registers take theirs from the strips' copies. The head's copy of the pending vectors has no reset, because the banks hold their vectors clear for the whole reset.
 
 Each domain can be reset alone. ENABLE and the other ring registers are in the ring domain, so a core reset leaves ENABLE as software last wrote it and a ring reset sets it to 1. A ring reset lets the accepted quads finish, and a core reset discards them, whatever ENABLE holds. After a ring reset the core domain sees ENABLE through its two-stage synchroniser, within the bound given in the interface note.
 
@@ -316,19 +324,19 @@ The top is a 2 x 2 array of banks. The north row holds ``u_bank0`` (west) and ``
      - contents
    * - west column
      - 20
-     - request stage: request register with its word selects and sideband, lookup credits and acceptance
+     - request stage: slot routing, request register with its word selects and sideband, lookup and FIFO credits, acceptance
    * - bank array
      - 2 x 175.2 + 11.8, by 2 x 88.6 + 11.9
      - four banks, one horizontal and one vertical channel of 12 um
    * - east column
      - 122 (the rest of the width at 1.8:1)
-     - FIFO RAMs (pins facing west), result queues, head and read control, last crossbar stage, output queue and texel register
+     - FIFO RAMs (pins facing west) and write stage, result queues, head with the pending copy and read control, last crossbar stage, output queue and texel register
    * - north strip
      - 54
-     - fill register under the fill pins, fill pair buffers, miss arbiter above the vertical channel, L2 request register, north half of the crossbar
+     - fill register under the fill pins, fill pair buffers, miss arbiter above the vertical channel, L2 request register, north half of the crossbar and its register
    * - south strip
      - 36
-     - ring node, counters and crossings, the select and sideband wires to the FIFO RAMs, south half of the crossbar
+     - ring node, counters with their input register and crossings, the select and sideband wires to the FIFO RAMs, south half of the crossbar and its register
 
 With the derived bank outline, a horizontal channel of 11.88 um (44 rows of 0.27 um, the most that fit under the 12 um limit) and a vertical channel of 11.83 um on the placement grid, the die is 506.5 x 281.3 um (1.80:1). The east column takes whatever width the aspect ratio leaves.
 
@@ -399,9 +407,9 @@ The central channel stays within the budget at every cut, yet the same run's glo
 
 The first top floorplan had strips of 30 and 20 um and a west column of 6 um (430.9 x 241.7 um). Its global route overflowed, and left to wire length the placer filled the central channel with the miss arbiter, the result queues, the FIFO write selects and the west end of the output queue. The strips were therefore widened, and during global placement the registers of each unit are held in the region that the table gives, so that their logic follows them (runs/top_a0_floorplan.rst).
 
-The three 2:1 stages of the output crossbar are logic between registers, so holding the registers did not place them. Mapped flat, synthesis folded the east column's select into both strip stages, and the placer put all three stages in the east mouth of the central channel, between the strips and the output queue. The texels of both strips then ran over the east banks on M7 to that mouth, and the merged texels ran on from there over the banks and along the channel. Each stage is therefore mapped as a module of its own and flattened after mapping, and during global placement its fan-in cone is held in its region: the north stage in the north strip above the east bank, the south stage in the south strip, and the last stage in the east column beside the output queue (runs/top_a0_crossbar.rst). Within a strip each bit's cells are held over that bit's texel pin of the bank below, in pin order, so that the 32 muxes of a lane sit together and the lane's select register sits at their centre. Held in the database's name order on a plain grid, a lane spread over the whole stage, and each select bit needed a 300 um wire. In the east column the last stage, the four queue entries and the texel register of each bit share one row, in the order of the ``tex_data`` and ``tex_sideband`` pins, so that each arriving bit reaches its five loads on a short wire.
+The three 2:1 stages of the output crossbar are logic between registers, so holding the registers did not place them. Mapped flat, synthesis folded the east column's select into both strip stages, and the placer put all three stages in the east mouth of the central channel, between the strips and the output queue. The texels of both strips then ran over the east banks on M7 to that mouth, and the merged texels ran on from there over the banks and along the channel. Each stage is therefore mapped as a module of its own and flattened after mapping, and during global placement its fan-in cone is held in its region: the north stage in the north strip above the east bank, the south stage in the south strip, and the last stage in the east column beside the output queue (runs/top_a0_crossbar.rst). Within a strip each bit's cells are held over that bit's texel pin of the bank below, in pin order, so that the 32 muxes of a lane sit together and the lane's select register sits at their centre. Held in the database's name order on a plain grid, a lane spread over the whole stage, and each select bit needed a 300 um wire. In the east column the last stage, the queue entries and the texel register of each bit share one row, in the order of the ``tex_data`` and ``tex_sideband`` pins, so that each arriving bit reaches its loads on a short wire.
 
-The request register's word selects and sideband (128 bits) were first held beside the FIFO RAMs in the south strip. The request register's clock gate was then copied to them, and its enable, formed at the west edge from the lookup credits, the FIFO's full flag and the enable crossing, crossed the die to it (-230.9 ps after the tree, and req_ready -82.4 ps). The whole request register now sits in the west column, and the acceptance logic is held there beside the request ports, so that only the full flag and the enable cross to it and the 128 wires run along the south strip to the RAMs as register outputs. Placement setup went from -43.2 to -4.2 ps.
+The request register's word selects and sideband (128 bits) were first held beside the FIFO RAMs in the south strip. The request register's clock gate was then copied to them, and its enable, formed at the west edge from the lookup credits, the FIFO's full flag and the enable crossing, crossed the die to it (-230.9 ps after the tree, and req_ready -82.4 ps). The whole request register now sits in the west column, and the acceptance logic is held there beside the request ports, so that only the full flag and the enable cross to it and the 128 wires run along the south strip to the RAMs as register outputs. Placement setup went from -43.2 to -4.2 ps. The request stage now counts the FIFO's credits itself, so the full flag no longer crosses.
 
 Bank pins sit on the inner edge (south in the master) for lookups, results, misses, read commands, pending vector, fills, clock, reset and scan, with the pending vector and read command at the east end. The outer edge (north) holds the 512 texel bits, spread evenly between the RAMs in bit order, so that each lane's 32 bits are adjacent. In the bank, the two data RAMs sit at the outer edge with their pin edges facing the centre. Word select and the texel register lie between them and the outer edge, and the tag array and allocate logic lie along the inner edge near the lookup pins.
 
@@ -428,7 +436,7 @@ Power
 Scan
 ====
 
-Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has 11 chains, sized for the 4,600 flops of a 64-entry bank, so at 48 entries (about 3,900 flops) each chain holds about 355. The count is taken again from each netlist. The top passes the banks' 44 chains to its own scan ports and adds 12 chains of its own core-clock flops and one of its ring-clock flops, 57 in all. The top's first synthesis gave about 5,400 core-clock flops, which 11 chains would have held at 491 each, over the planned 450.
+Flops are swapped to SDFHx1 by script and stitched by location into chains of at most 450 flops (the limit is 500), one clock domain per chain. The bank has 11 chains, sized for the 4,600 flops of a 64-entry bank, so at 48 entries (about 3,900 flops) each chain holds about 355. The count is taken again from each netlist. The top passes the banks' 44 chains to its own scan ports (0 to 43) and adds 17 chains of its own core-clock flops (44 to 60) and one of its ring-clock flops (61), 62 in all. The top's first synthesis gave about 5,400 core-clock flops, which 11 chains would have held at 491 each, over the planned 450. The registers of review finding R18 add about 2,170 flops. An elaboration of that RTL gives 7,676 flops in the top's own logic, about 7,550 of them on the core clock, so 15 chains would hold about 500 each and 17 hold about 444.
 
 Timing, Vt and hold
 ===================
@@ -453,4 +461,4 @@ The top's B0 starts from A0's final database and its final extraction, takes the
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5ce93d4. Its changes since the first freeze (commit b28ff73) are the regional copies of the core reset (review findings R16 and R17). On it the top's bench passed its 13 items, with hit latency 10 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stayed at 100%, the mutant draws caught 28 of 30 and 17 of 20 with the survivors of the first freeze (checks note, section Mutants), and the four-state reset check passed, so the second review's cases (R12 to R14), which are bench runs, passed again. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
+The RTL was frozen at commit 5ce93d4. Its changes since the first freeze (commit b28ff73) were the regional copies of the core reset (review findings R16 and R17). On it the top's bench passed its 13 items, with hit latency 10 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stayed at 100%, the mutant draws caught 28 of 30 and 17 of 20 with the survivors of the first freeze (checks note, section Mutants), and the four-state reset check passed, so the second review's cases (R12 to R14), which are bench runs, passed again. The register stages of review finding R18 reopen the RTL, and the freeze is declared again after that change. From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.

@@ -5,8 +5,8 @@ module texel_cache (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         scan_en,
-  input  logic [56:0]  scan_in,
-  output logic [56:0]  scan_out,
+  input  logic [61:0]  scan_in,
+  output logic [61:0]  scan_out,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -49,8 +49,7 @@ module texel_cache (
   // REQUEST AND LOOKUP
   logic              enable;
   logic              enable_sync;
-  logic              accept;
-  logic              fifo_full;
+  logic              fifo_release;
   logic              marker_send;
   logic              lk_valid;
   logic [3:0]        lk_used;
@@ -100,8 +99,13 @@ module texel_cache (
   logic [3:0][511:0] bank_texel;
   logic [15:0]       north_select;
   logic [15:0]       south_select;
-  logic [511:0]      north_texel;
-  logic [511:0]      south_texel;
+  logic [15:0][31:0] north_merged;
+  logic [15:0][31:0] south_merged;
+  logic              strip_load;
+  logic              north_stage_clk;
+  logic              south_stage_clk;
+  logic [15:0][31:0] north_staged;   // north strip stage register
+  logic [15:0][31:0] south_staged;   // south strip stage register
 
   // MISSES AND FILLS
   logic [3:0]        miss_valid;
@@ -164,8 +168,8 @@ module texel_cache (
   end
 
   // SCAN
-  // The flow stitches the top's own chains onto scan ports 44 to 56.
-  assign scan_out[56:44] = '0;
+  // The flow stitches the top's own chains onto scan ports 44 to 61.
+  assign scan_out[61:44] = '0;
 
   // REQUEST STAGE
   texel_cache_request u_request (
@@ -180,8 +184,7 @@ module texel_cache (
     .req_texel_word     (req_texel_word),
     .req_sideband       (req_sideband),
     .enable             (enable_sync),
-    .fifo_full          (fifo_full),
-    .accept             (accept),
+    .fifo_release       (fifo_release),
     .invalidate_pending (invalidate_pending),
     .marker_send        (marker_send),
     .lk_valid           (lk_valid),
@@ -351,8 +354,7 @@ module texel_cache (
   texel_cache_fifo u_fifo (
     .clk             (clk),
     .rst_n           (east_rst_n),
-    .accept          (accept),
-    .full            (fifo_full),
+    .scan_en         (scan_en),
     .select_write    (select_write),
     .select_word     (select_word),
     .select_bank     (select_bank),
@@ -363,6 +365,7 @@ module texel_cache (
     .result_line     (result_line),
     .available       (available),
     .read            (fifo_read),
+    .release_credit  (fifo_release),
     .entry_word      (entry_word),
     .entry_bank      (entry_bank),
     .entry_zero      (entry_zero),
@@ -398,19 +401,45 @@ module texel_cache (
   );
 
   // CROSSBAR STRIPS
+  // Each strip registers its stage before the texels cross to the east column, because a bank texel
+  // pin leaves too little of the cycle for the wire to the output queue.
   texel_cache_merge u_merge_north (
     .select (north_select),
     .first  (bank_texel[0]),
     .second (bank_texel[1]),
-    .merged (north_texel)
+    .merged (north_merged)
   );
+
+  texel_clock_gate u_north_stage_gate (
+    .clk       (clk),
+    .rst_n     (north_rst_n),
+    .enable    (strip_load),
+    .scan_en   (scan_en),
+    .gated_clk (north_stage_clk)
+  );
+
+  always_ff @(posedge north_stage_clk) begin
+    north_staged <= north_merged;
+  end
 
   texel_cache_merge u_merge_south (
     .select (south_select),
     .first  (bank_texel[2]),
     .second (bank_texel[3]),
-    .merged (south_texel)
+    .merged (south_merged)
   );
+
+  texel_clock_gate u_south_stage_gate (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (strip_load),
+    .scan_en   (scan_en),
+    .gated_clk (south_stage_clk)
+  );
+
+  always_ff @(posedge south_stage_clk) begin
+    south_staged <= south_merged;
+  end
 
   // OUTPUT
   texel_cache_output u_output (
@@ -426,8 +455,9 @@ module texel_cache (
     .issue_sideband (issue_sideband),
     .north_select   (north_select),
     .south_select   (south_select),
-    .north_texel    (north_texel),
-    .south_texel    (south_texel),
+    .strip_load     (strip_load),
+    .north_texel    (north_staged),
+    .south_texel    (south_staged),
     .tex_valid      (tex_valid),
     .tex_ready      (tex_ready),
     .tex_data       (tex_data),

@@ -10,6 +10,9 @@ module texel_cache_counters (
   output logic [31:0] miss_snapshot
 );
 
+  logic        input_write;
+  logic [3:0]  input_used;
+  logic [3:0]  input_hit;
   logic [31:0] hit_count;
   logic [31:0] miss_count;
   logic [2:0]  hits;
@@ -17,18 +20,31 @@ module texel_cache_counters (
   logic [2:0]  hit_increment;
   logic [2:0]  miss_increment;
 
+  // INPUT REGISTER
+  // The result queues sit in the east column, so their outputs land here before any logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_write <= 1'b0;
+      input_used <= '0;
+      input_hit <= '0;
+    end else begin
+      input_write <= result_write;
+      input_used <= result_used;
+      input_hit <= result_hit;
+    end
+  end
+
   // RESULTS OF ONE QUAD
   always_comb begin
     hits = 3'd0;
     misses = 3'd0;
     for (int b = 0; b < 4; b++) begin
-      hits = hits + 3'(result_used[b] && result_hit[b]);
-      misses = misses + 3'(result_used[b] && !result_hit[b]);
+      hits = hits + 3'(input_used[b] && input_hit[b]);
+      misses = misses + 3'(input_used[b] && !input_hit[b]);
     end
   end
 
   // COUNTERS
-  // The sums are registered first and added a cycle later, to keep the result queues off the adders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_increment <= '0;
@@ -36,8 +52,8 @@ module texel_cache_counters (
       hit_count <= '0;
       miss_count <= '0;
     end else begin
-      hit_increment <= result_write ? hits : 3'd0;
-      miss_increment <= result_write ? misses : 3'd0;
+      hit_increment <= input_write ? hits : 3'd0;
+      miss_increment <= input_write ? misses : 3'd0;
       hit_count <= hit_count + 32'(hit_increment);
       miss_count <= miss_count + 32'(miss_increment);
     end

@@ -1,10 +1,8 @@
-// Reorder FIFO of 64 quads in four register files, with its pointers.
+// Reorder FIFO of 64 quads in four register files, with its write stage and pointers.
 module texel_cache_fifo (
   input  logic        clk,
   input  logic        rst_n,
-
-  input  logic        accept,
-  output logic        full,
+  input  logic        scan_en,
 
   input  logic        select_write,
   input  logic [63:0] select_word,
@@ -18,6 +16,7 @@ module texel_cache_fifo (
 
   output logic        available,
   input  logic        read,
+  output logic        release_credit,
   output logic [63:0] entry_word,
   output logic [31:0] entry_bank,
   output logic [15:0] entry_zero,
@@ -29,27 +28,50 @@ module texel_cache_fifo (
   logic [5:0]  write_index;
   logic [5:0]  result_index;
   logic [5:0]  read_index;
-  logic [6:0]  allocated;      // accepted and not yet read
   logic [6:0]  resolved;       // results written and not yet read
+
+  logic        write_valid;
+  logic        write_clk;
+  logic [63:0] write_word;
+  logic [47:0] write_route;
+  logic [63:0] write_sideband;
 
   logic [63:0] route_data;
   logic [63:0] result_data;
   logic [63:0] route_read;
   logic [63:0] result_read;
 
-  // POINTERS
-  assign full = allocated[6];
+  // WRITE STAGE
+  // The selects arrive from the west column, so they are registered here and written one edge later.
+  // Results are written at the following edge at the earliest, and the head reads only resolved entries.
+  texel_clock_gate u_write_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (select_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= select_word;
+    write_route <= {select_zero, select_bank};
+    write_sideband <= select_sideband;
+  end
+
+  // POINTERS AND CREDIT RETURN
   assign available = resolved != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_valid <= 1'b0;
       write_index <= '0;
       result_index <= '0;
       read_index <= '0;
-      allocated <= '0;
       resolved <= '0;
+      release_credit <= 1'b0;
     end else begin
-      if (select_write) begin
+      write_valid <= select_write;
+      if (write_valid) begin
         write_index <= write_index + 1'b1;
       end
       if (result_write) begin
@@ -58,28 +80,28 @@ module texel_cache_fifo (
       if (read) begin
         read_index <= read_index + 1'b1;
       end
-      allocated <= allocated + 7'(accept) - 7'(read);
       resolved <= resolved + 7'(result_write) - 7'(read);
+      release_credit <= read;
     end
   end
 
   // WORD SELECTS
   texel_fifo_ram u_word_ram (
     .clk        (clk),
-    .write      (select_write),
+    .write      (write_valid),
     .write_addr (write_index),
-    .write_data (select_word),
+    .write_data (write_word),
     .read       (read),
     .read_addr  (read_index),
     .read_data  (entry_word)
   );
 
   // BANK SELECTS AND ZERO FLAGS
-  assign route_data = {16'd0, select_zero, select_bank};
+  assign route_data = {16'd0, write_route};
 
   texel_fifo_ram u_route_ram (
     .clk        (clk),
-    .write      (select_write),
+    .write      (write_valid),
     .write_addr (write_index),
     .write_data (route_data),
     .read       (read),
@@ -93,9 +115,9 @@ module texel_cache_fifo (
   // SIDEBAND
   texel_fifo_ram u_sideband_ram (
     .clk        (clk),
-    .write      (select_write),
+    .write      (write_valid),
     .write_addr (write_index),
-    .write_data (select_sideband),
+    .write_data (write_sideband),
     .read       (read),
     .read_addr  (read_index),
     .read_data  (entry_sideband)

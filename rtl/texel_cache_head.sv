@@ -27,7 +27,7 @@ module texel_cache_head (
   output logic [63:0]      issue_sideband
 );
 
-  localparam logic [2:0] OUTPUT_CREDITS = 3'd5;
+  localparam logic [2:0] OUTPUT_CREDITS = 3'd6;
 
   logic            fetched;        // RAM read data holds the next entry
   logic            head_valid;
@@ -36,6 +36,7 @@ module texel_cache_head (
   logic [3:0]      head_used;
   logic [3:0][5:0] head_line;
   logic [2:0]      credits;
+  logic [3:0][63:0] pending_copy;
   logic            line_pending;
   logic [63:0]     bank_pending;
   logic            fill_conflict;
@@ -73,11 +74,19 @@ module texel_cache_head (
     head_line <= entry_line;
   end
 
+  // PENDING COPY
+  // Loaded in every cycle and never reset, because the banks hold their vectors clear through a core reset.
+  // A copy one cycle old only delays issue after a fill. A pending bit rises only when a line is
+  // allocated, which needs a zero count, and no quad in the FIFO holds such a line.
+  always_ff @(posedge clk) begin
+    pending_copy <= pending;
+  end
+
   // ISSUE DECISION
   always_comb begin
     line_pending = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      bank_pending = pending[b];
+      bank_pending = pending_copy[b];
       line_pending = line_pending || (head_used[b] && bank_pending[head_line[b]]);
     end
   end

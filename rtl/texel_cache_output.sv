@@ -1,4 +1,4 @@
-// Texel alignment, last crossbar stage and the output queue that ends in the texel register.
+// Texel alignment, strip selects, last crossbar stage and the output queue that ends in the texel register.
 module texel_cache_output (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,6 +14,7 @@ module texel_cache_output (
 
   output logic [15:0]       north_select,
   output logic [15:0]       south_select,
+  output logic              strip_load,
   input  logic [15:0][31:0] north_texel,
   input  logic [15:0][31:0] south_texel,
 
@@ -24,8 +25,8 @@ module texel_cache_output (
   output logic              texel_taken
 );
 
-  localparam int STAGES = 3;
-  localparam int ENTRIES = 4;
+  localparam int STAGES = 4;
+  localparam int ENTRIES = 5;
 
   logic              head_valid;
   logic [STAGES-1:0]             align_valid;
@@ -48,10 +49,12 @@ module texel_cache_output (
   logic [ENTRIES-1:0][575:0] entries;
   logic [ENTRIES-1:0]        entry_clk;
   logic [ENTRIES-1:0]        entry_write;
-  logic [1:0]        read_index;
-  logic [1:0]        write_index;
+  logic [2:0]        read_index;
+  logic [2:0]        write_index;
   logic [2:0]        count;
+  logic              queue_empty;
   logic              arrive;
+  logic              head_free;
   logic              store;
   logic              refill;
   logic              bypass;
@@ -59,7 +62,8 @@ module texel_cache_output (
   logic              head_clk;
 
   // ALIGNMENT WITH THE BANK READ
-  // Bank texels appear three cycles after the read command, so the selects and sideband follow in three stages.
+  // Bank texels appear three cycles after the read command and pass the strip registers one cycle later,
+  // so the selects and sideband follow in four stages.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_valid <= '0;
@@ -121,7 +125,7 @@ module texel_cache_output (
   texel_clock_gate u_north_gate (
     .clk       (clk),
     .rst_n     (north_select_rst_n),
-    .enable    (align_valid[STAGES-2]),
+    .enable    (align_valid[STAGES-3]),
     .scan_en   (scan_en),
     .gated_clk (north_clk)
   );
@@ -129,13 +133,13 @@ module texel_cache_output (
   texel_clock_gate u_south_gate (
     .clk       (clk),
     .rst_n     (south_select_rst_n),
-    .enable    (align_valid[STAGES-2]),
+    .enable    (align_valid[STAGES-3]),
     .scan_en   (scan_en),
     .gated_clk (south_clk)
   );
 
   always_comb begin
-    staged_bank = align_bank[STAGES-2];
+    staged_bank = align_bank[STAGES-3];
     for (int t = 0; t < 16; t++) begin
       strip_select[t] = staged_bank[2*t];
     end
@@ -148,6 +152,9 @@ module texel_cache_output (
   always_ff @(posedge south_clk) begin
     south_select <= strip_select;
   end
+
+  // Opens the strip registers in the cycle that the bank texels of an issued quad appear
+  assign strip_load = align_valid[STAGES-2];
 
   texel_cache_merge u_merge_east (
     .select (east_select),
@@ -171,15 +178,20 @@ module texel_cache_output (
   // The queue itself runs on the unmasked valid, to keep the wide reset net off the select path.
   assign tex_valid = head_valid && port_open;
   assign texel_taken = head_valid && tex_ready;
-  assign bypass = arrive && (!head_valid || (texel_taken && count == 3'd0));
-  assign refill = texel_taken && count != 3'd0;
+
+  // tex_ready only opens the texel register and moves the indices. The register's source depends on
+  // the queue count alone, to keep the port off the 576-bit select.
+  assign queue_empty = count == 3'd0;
+  assign head_free = !head_valid || tex_ready;
+  assign bypass = arrive && queue_empty && head_free;
+  assign refill = !queue_empty && head_free;
   assign store = arrive && !bypass;
   assign head_load = bypass || refill;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [575:0] stored;
 
-    assign entry_write[e] = store && write_index == 2'(e);
+    assign entry_write[e] = store && write_index == 3'(e);
 
     texel_clock_gate u_gate (
       .clk       (clk),
@@ -204,10 +216,10 @@ module texel_cache_output (
       head_valid <= 1'b0;
     end else begin
       if (store) begin
-        write_index <= write_index + 1'b1;
+        write_index <= write_index == 3'(ENTRIES-1) ? 3'd0 : write_index + 3'd1;
       end
       if (refill) begin
-        read_index <= read_index + 1'b1;
+        read_index <= read_index == 3'(ENTRIES-1) ? 3'd0 : read_index + 3'd1;
       end
       count <= count + 3'(store) - 3'(refill);
       head_valid <= head_load || (head_valid && !texel_taken);
@@ -225,9 +237,9 @@ module texel_cache_output (
 
   // One-hot AND-OR select, which maps to fewer cells than a mux tree
   always_comb begin
-    head_next = arriving & {576{bypass}};
+    head_next = arriving & {576{queue_empty}};
     for (int e = 0; e < ENTRIES; e++) begin
-      head_next = head_next | (entries[e] & {576{!bypass && read_index == 2'(e)}});
+      head_next = head_next | (entries[e] & {576{!queue_empty && read_index == 3'(e)}});
     end
   end
 

@@ -14,7 +14,7 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped and stitched into chains 44 to 56 after synthesis, and those scan outputs are tied low in the RTL until then"
+reason = "the top's own flops are swapped and stitched into chains 44 to 61 after synthesis, and those scan outputs are tied low in the RTL until then"
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
