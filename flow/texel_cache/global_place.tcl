@@ -48,7 +48,7 @@ set anchor_boxes [list \
     {^bank_fill_}        [list [um [$north_box xMin]] [expr {[um [$core yMax]] - 18}] $array_east [expr {[um [$core yMax]] - 4}]] \
     {^north_rst_n\$}     [list [expr {$channel_x - 2}] [expr {$strip_y + 32}] [expr {$channel_x + 2}] [expr {$strip_y + 36}]] \
     {^east_rst_n\$}      [list [expr {$array_east + 36}] [expr {$channel_y - 2}] [expr {$array_east + 54}] [expr {$channel_y + 2}]] \
-    {^u_enable_sync\.}   [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 4}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 4}]] \
+    {^(u_enable_sync\.|enable_sync\$)} [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 4}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 4}]] \
     {^u_head\.pending_copy\[} [list [expr {$array_east + 2}] [expr {$channel_y + 22}] [expr {$array_east + 22}] [expr {$channel_y + 54}]] \
     {^select_}           [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y - 8}]]]
 
@@ -214,8 +214,8 @@ proc anchor_by_pin {cones pins box select_pattern label} {
     puts "anchors: $count cells of $label by bit in [format {%.1f %.1f %.1f %.1f} {*}$box], and its 16 select registers"
 }
 
-set north_texel [bit_nets {^north_texel\[\d+\]$}]
-set south_texel [bit_nets {^south_texel\[\d+\]$}]
+set north_texel [bit_nets {^north_merged\[\d+\]$}]
+set south_texel [bit_nets {^south_merged\[\d+\]$}]
 set strip_nets {}
 foreach entry [concat $north_texel $south_texel] { lappend strip_nets [lindex $entry 1] }
 # Each bit's strip register sits at the end of its stage's column, so the stage output reaches it on
@@ -353,10 +353,29 @@ proc driver_of {net} {
     return ""
 }
 proc is_select_register {inst} {
-    expr {[is_register $inst] && [regexp {^select_} [string map {\\ ""} [$inst getName]]]}
+    expr {[is_register $inst] && [regexp {^select_(word|sideband|bank|zero)\[} [string map {\\ ""} [$inst getName]]]}
+}
+# The write registers are found as the registers that drive a RAM input, directly or through one
+# inverter or buffer, since synthesis names them after the RAM wrappers' ports.
+set write_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} continue
+        set source [$driver getInst]
+        if {[regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+            set driver [driver_of [[$source findITerm A] getNet]]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+        }
+        if {[is_register $source]} { dict set write_registers [$source getId] 1 }
+    }
 }
 proc is_write_register {inst} {
-    expr {[is_register $inst] && [regexp {^u_fifo\.write_} [string map {\\ ""} [$inst getName]]]}
+    global write_registers
+    dict exists $write_registers [$inst getId]
 }
 set select_registers 0
 foreach inst [$block getInsts] {
@@ -367,7 +386,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set write_loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_write_register [$iterm getInst]]} { lappend write_loads $iterm }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_write_register [$iterm getInst]]} { lappend write_loads $iterm }
     }
     if {![llength $write_loads]} continue
     set driver [driver_of $net]
