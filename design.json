@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_regs",
-      "+test=fill_read"
+      "+test=fill_read",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

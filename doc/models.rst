@@ -30,11 +30,12 @@ Pipeline model
 The model follows the plan's pipeline:
 
 - the request input register, the lookup queue (bypassed when empty) and lookup credits
+- the FIFO credits, taken at acceptance and returned by a pulse registered when the FIFO read stage takes the entry, so that a waiting quad is accepted two edges after that read
 - a one-cycle lookup and allocate that stalls without a zero-count way, with a full miss queue or without a result credit
 - the result register and the FIFO result write, with result credits
-- the FIFO read stage and the head register, and the issue rule (results written, no used line pending, no fill in the top's fill register, an output credit)
+- the FIFO read stage and the head register, and the issue rule (results written, no used line pending in the head's copy of the pending vectors, no fill in the top's fill register, an output credit)
 - the read command register, where the count is decremented in the same cycle as a lookup may increment it
-- the RAM read one edge later, the bank texel register and the output queue with its credits
+- the RAM read one edge later, the bank texel register, the strip register and the output queue with its credits
 - the miss queue, the L2 pool, the top's fill register and the bank's fill register, so that fills and read commands reach the RAM through the same number of registers
 
 Deadlock is checked by a drain mode. From any busy state the model may stop offering requests and hold the L2 and ``tex_ready`` ready. Rumur's deadlock check then reports any state from which a drain cycle changes nothing while quads remain.
@@ -62,7 +63,7 @@ Both models check the following at every state or transition.
    * - RAM port
      - a fill write and a read never take the port at the same edge (pipeline)
    * - queues and credits
-     - credits plus occupancy equal the pool size for the lookup and output loops, and no queue overflows (pipeline)
+     - credits plus occupancy equal the pool size for the lookup, FIFO and output loops, and no queue or FIFO overflows (pipeline)
    * - drain
      - from every state the quads in flight can leave without a reset
 
@@ -106,13 +107,23 @@ Each check was seen to fail once, on a copy of the model with one rule broken.
    * - pipeline
      - head waits until it is the only holder
      - deadlock
+   * - pipeline
+     - output queue one entry shorter than its credits
+     - output queue overflow
+   * - pipeline
+     - FIFO credit returned in the cycle after acceptance, without the FIFO term of the credit invariant
+     - FIFO overflow
+   * - pipeline
+     - pending copy loaded only when the head register loads
+     - deadlock
 
 What the models leave out
 =========================
 
 - The other three banks. Their results are taken as always present, so the result queues never hold an entry, and slot routing and the two-slots-in-one-bank rule are not modelled.
 - The miss landing buffers, the miss arbiter and their credits. A miss moves to the L2 in the cycle after it is queued, and the L2 can answer in the next cycle, which is shorter than the design and makes reuse races more likely. The miss queue cannot fill with two ways.
-- The output queue and its credits are cut from 5 entries to 2, because the pipeline model did not finish in five minutes with 5. The credit invariant holds for any pool equal to the queue.
+- The output queue and its credits are cut from 6 entries to 3, one more than before the strip register was added, because the model did not finish in five minutes with the full pool of 5 at that time. The credit invariant holds for any pool equal to the queue.
+- The FIFO credits are cut from 64 to 2, and a quad is offered only while fewer than three are in flight. With four in flight it reached 47 million states in 11 minutes on 8 threads. At this size a credit that comes back early cannot overfill the FIFO unless it returns before any read, so a credit returned at the result write goes unseen here. The testbench checks the FIFO's bound at full size.
 - The pipeline model carries at most one invalidate marker and at most one quad without a line in the bank at a time, and counts data versions modulo 2.
 - ENABLE, the ring and its crossings, the hit and miss counters, the clock gate and the reset synchronisers.
 - Throughput and latency, which are measured by the testbench.
@@ -124,7 +135,7 @@ The plan leaves a few timings open that the models had to fix:
 
 - The count of a line is decremented at the edge at which the bank registers the read command, one edge before the RAM read. A lookup in the next cycle may therefore reallocate the line while its last read is still in flight. This is safe because only the new line's own fill writes the RAM, and that fill is several cycles away.
 - The FIFO read stage takes an entry only after its results were written at an earlier edge, so the head register never holds the line indices from before the result write. The FIFO RAM is therefore never read and written at the same address in one cycle.
-- The issue logic reads the pending vector from the line-state register in the same cycle. A fill presented in cycle ``n`` clears pending at the end of ``n + 1``, and the head can issue in ``n + 2``.
+- The issue logic reads a copy of the pending vectors, loaded from the line-state register at every edge. A fill presented in cycle ``n`` clears pending at the end of ``n + 1``, the copy follows at the end of ``n + 2``, and the head can issue in ``n + 3``. The model clears the copy at reset. The design's copy has no reset of its own and loads the banks' cleared vectors during the reset.
 - A miss takes the lowest zero-count way. The protocol model allows any zero-count way, and the reference model predicts line IDs from the lowest one.
 - A full miss queue stalls every lookup, hit or miss, which is the plain reading of the plan.
 - A memory update takes effect at the invalidate marker. Quads looked up before it expect the old data, and quads after it expect the new data.
@@ -132,7 +143,7 @@ The plan leaves a few timings open that the models had to fix:
 Findings
 ========
 
-Neither model found a hazard in the plan at this size. One trace from the pipeline model showed a rule that the specification must state, and each rule that the broken copies confirmed is kept as a bench case.
+Neither model found a hazard in the plan at this size, and the pipeline model found none with the head's pending copy, the FIFO credits and the strip register either. One trace from the pipeline model showed a rule that the specification must state, and each rule that the broken copies confirmed is kept as a bench case.
 
 .. list-table::
    :header-rows: 1
@@ -167,17 +178,17 @@ Both models ran with rumur 2025.02.02 on 4 threads, with ``--pack-state off``.
    * - line protocol
      - 86,404
      - 386,232
-     - 1 s
+     - 2 s
    * - line protocol, reset off (liveness)
      - 86,404
      - 300,048
-     - 1 s
+     - 2 s
    * - pipeline
-     - 3,610,940
-     - 28,495,400
-     - 81 s
+     - 9,795,240
+     - 50,569,190
+     - 169 s
 
-``make model`` took 1 min 31 s including generation and compilation.
+``make model`` took 3 min 12 s including generation and compilation. The pipeline model had 3,610,940 states before the pending copy, the FIFO credits and the strip register were added.
 
 Reference model
 ===============

@@ -1,22 +1,23 @@
 const
   NUM_WAYS: 2;
   NUM_ADDRS: 3;
-  FIFO_ENTRIES: 3;
+  FIFO_CREDITS: 2;     -- 64 in the design
+  QUADS: 3;            -- quads in flight, a bound of the model only
   NUM_VERSIONS: 2;
   LOOKUP_CREDITS: 4;
   LOOKUP_QUEUE: 5;
   RESULT_CREDITS: 4;
-  OUTPUT_CREDITS: 2;   -- 5 in the design
-  OUTPUT_QUEUE: 2;
+  OUTPUT_CREDITS: 3;   -- 6 in the design
+  OUTPUT_QUEUE: 3;
   MISS_QUEUE: 8;
 
 type
   way_t: 0..NUM_WAYS-1;
   addr_t: scalarset(NUM_ADDRS);
   version_t: 0..NUM_VERSIONS-1;
-  count_t: 0..FIFO_ENTRIES;
-  entry_t: 0..FIFO_ENTRIES-1;
-  seq_t: 0..FIFO_ENTRIES+1;
+  count_t: 0..QUADS;
+  entry_t: 0..QUADS-1;
+  seq_t: 0..QUADS+1;
 
   request_t: enum { QUAD, UNUSED_QUAD, IDLE, MARKER };
 
@@ -85,9 +86,11 @@ var
 
   -- REORDER FIFO
   fifo: array[entry_t] of fifo_entry_t;
-  fifo_count: 0..FIFO_ENTRIES;
-  looked: 0..FIFO_ENTRIES;              -- entries looked up
-  written: 0..FIFO_ENTRIES;             -- entries with results written
+  fifo_count: 0..QUADS;
+  looked: 0..QUADS;                     -- entries looked up
+  written: 0..QUADS;                    -- entries with results written
+  fifo_credits: 0..FIFO_CREDITS;
+  fifo_credit_return: boolean;
 
   -- RESULTS
   result_reg: result_t;
@@ -97,9 +100,11 @@ var
   -- HEAD AND READ
   read_stage: head_t;
   head_reg: head_t;
+  pending_copy: array[way_t] of boolean;
   read_cmd: read_t;
   ram_stage: boolean;
-  texel_reg: boolean;
+  texel_reg: boolean;                   -- bank
+  strip_reg: boolean;                   -- strip stage
   output_count: 0..OUTPUT_QUEUE;
   output_credits: 0..OUTPUT_CREDITS;
   next_out: seq_t;
@@ -184,6 +189,16 @@ begin
   return n;
 end;
 
+-- Accepted quads not yet read from the FIFO
+function unread(): count_t;
+var n: count_t;
+begin
+  n := fifo_count;
+  if head_reg.valid then n := n - 1; end;
+  if read_stage.valid then n := n - 1; end;
+  return n;
+end;
+
 function requests_for(w: way_t): 0..MISS_QUEUE+NUM_WAYS+2;
 var n: 0..MISS_QUEUE+NUM_WAYS+2;
 begin
@@ -226,14 +241,21 @@ begin
   fifo_count := 0;
   looked := 0;
   written := 0;
+  fifo_credits := FIFO_CREDITS;
+  fifo_credit_return := false;
   clear_result(result_reg);
   result_credits := RESULT_CREDITS;
   result_credit_return := false;
   clear_head(read_stage);
   clear_head(head_reg);
+  -- The copy has no reset of its own, but reset lasts long enough for it to load the cleared vectors.
+  for w: way_t do
+    pending_copy[w] := false;
+  end;
   clear_read(read_cmd);
   ram_stage := false;
   texel_reg := false;
+  strip_reg := false;
   output_count := 0;
   output_credits := OUTPUT_CREDITS;
   next_out := 0;
@@ -263,7 +285,7 @@ var
   head_next_free: boolean;
   read_moves: boolean;
   read_free: boolean;
-  load_index: 0..FIFO_ENTRIES+1;
+  load_index: 0..QUADS+1;
   load: boolean;
   loaded: head_t;
   lookup_done: boolean;
@@ -279,11 +301,16 @@ var
   new_miss: message_t;
   taken: message_t;
   incoming: message_t;
+  pending_pins: array[way_t] of boolean;
 begin
-  -- head issue rule
+  for w: way_t do
+    pending_pins[w] := line[w].pending;
+  end;
+
+  -- head issue rule, on the copy of the pending pins from the cycle before
   issue := head_reg.valid & !fill_reg.valid & output_credits > 0;
   if issue & head_reg.used then
-    issue := !line[head_reg.way].pending;
+    issue := !pending_copy[head_reg.way];
   end;
 
   -- FIFO read stage only takes an entry whose results were written at an earlier edge
@@ -364,7 +391,7 @@ begin
     end;
   end;
 
-  accept_quad := (request = QUAD | request = UNUSED_QUAD) & fifo_count < FIFO_ENTRIES & lookup_credits > 0;
+  accept_quad := (request = QUAD | request = UNUSED_QUAD) & fifo_credits > 0 & lookup_credits > 0;
   -- one marker in the lookup stream at a time, as a ring write takes many cycles
   send_marker := request = MARKER & lookup_credits > 0 & !(request_reg.valid & request_reg.marker);
   for i: 0..LOOKUP_QUEUE-1 do
@@ -385,7 +412,7 @@ begin
   end;
   if read_cmd.valid then
     assert read_cmd.seq = next_out "quad leaves out of order";
-    next_out := (next_out + 1) % (FIFO_ENTRIES + 2);
+    next_out := (next_out + 1) % (QUADS + 2);
   end;
 
   if bank_fill_reg.valid then
@@ -507,7 +534,7 @@ begin
 
   -- REORDER FIFO
   if issue then
-    for i: 0..FIFO_ENTRIES-2 do
+    for i: 0..QUADS-2 do
       if i < fifo_count - 1 then
         fifo[i] := fifo[i + 1];
       end;
@@ -519,12 +546,21 @@ begin
   end;
   if accept_quad then
     fifo[fifo_count].used := request = QUAD;
-    fifo[fifo_count].seq := (next_out + fifo_count) % (FIFO_ENTRIES + 2);
+    fifo[fifo_count].seq := (next_out + fifo_count) % (QUADS + 2);
     if issue then
-      fifo[fifo_count].seq := (next_out + fifo_count + 1) % (FIFO_ENTRIES + 2);
+      fifo[fifo_count].seq := (next_out + fifo_count + 1) % (QUADS + 2);
     end;
     fifo_count := fifo_count + 1;
   end;
+
+  -- FIFO credits, returned one edge after the read that frees the entry
+  if accept_quad then
+    fifo_credits := fifo_credits - 1;
+  end;
+  if fifo_credit_return then
+    fifo_credits := fifo_credits + 1;
+  end;
+  fifo_credit_return := load;
 
   -- HEAD REGISTER
   if read_moves then
@@ -537,16 +573,18 @@ begin
   elsif read_moves then
     clear_head(read_stage);
   end;
+  assert unread() <= FIFO_CREDITS "FIFO overflow";
 
   -- READ AND OUTPUT PIPELINE
   if handshake then
     output_count := output_count - 1;
     output_credits := output_credits + 1;
   end;
-  if texel_reg then
+  if strip_reg then
     assert output_count < OUTPUT_QUEUE "output queue overflow";
     output_count := output_count + 1;
   end;
+  strip_reg := texel_reg;
   texel_reg := ram_stage;
   ram_stage := read_cmd.valid;
   read_cmd := new_read;
@@ -557,11 +595,15 @@ begin
   for w: way_t do
     idle_line(w);
   end;
+
+  for w: way_t do
+    pending_copy[w] := pending_pins[w];
+  end;
 end;
 
 function busy(): boolean;
 begin
-  return fifo_count > 0 | read_cmd.valid | ram_stage | texel_reg | output_count > 0;
+  return fifo_count > 0 | read_cmd.valid | ram_stage | texel_reg | strip_reg | output_count > 0;
 end;
 
 ruleset fill: 0..NUM_WAYS; tex_ready: boolean do
@@ -582,6 +624,7 @@ ruleset fill: 0..NUM_WAYS; tex_ready: boolean do
   -- one such quad in flight at a time, to keep the state count down
   rule "cycle, quad without a line in this bank offered"
     !draining & (fill = NUM_WAYS | l2[fill].valid) & (tex_ready | output_count > 0)
+    & fifo_count < QUADS
     & forall i: entry_t do i < fifo_count -> fifo[i].used endforall
   ==>
   begin
@@ -591,10 +634,11 @@ ruleset fill: 0..NUM_WAYS; tex_ready: boolean do
   ruleset a: addr_t do
     rule "cycle, quad offered"
       !draining & (fill = NUM_WAYS | l2[fill].valid) & (tex_ready | output_count > 0)
+      & fifo_count < QUADS
     ==>
     var accept: boolean;
     begin
-      accept := fifo_count < FIFO_ENTRIES & lookup_credits > 0;
+      accept := fifo_credits > 0 & lookup_credits > 0;
       cycle(QUAD, fill, tex_ready);
       if accept then
         fifo[fifo_count - 1].addr := a;
@@ -662,5 +706,7 @@ invariant "one valid line per address"
 
 invariant "credits cover the queues"
   lookup_credits + lookup_count + (request_reg.valid ? 1 : 0) + (lookup_credit_return ? 1 : 0) = LOOKUP_CREDITS
-  & output_credits + output_count + (texel_reg ? 1 : 0) + (ram_stage ? 1 : 0) + (read_cmd.valid ? 1 : 0) = OUTPUT_CREDITS;
+  & output_credits + output_count + (strip_reg ? 1 : 0) + (texel_reg ? 1 : 0) + (ram_stage ? 1 : 0)
+    + (read_cmd.valid ? 1 : 0) = OUTPUT_CREDITS
+  & fifo_credits + unread() + (fifo_credit_return ? 1 : 0) = FIFO_CREDITS;
 

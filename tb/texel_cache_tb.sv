@@ -12,14 +12,21 @@ module texel_cache_tb;
   localparam logic [15:0] INVALIDATE = 16'h0002;
   localparam logic [15:0] SNAPSHOT   = 16'h0004;
 
+  localparam int HIT_LATENCY   = 11;
+  localparam int OUTPUT_SLOTS  = 6;    // texel register and five queue entries
+  localparam int FIFO_CREDITS  = 64;
+  // Quads between acceptance and departure: the FIFO's entries, its read register, the head register and the
+  // output slots
+  localparam int QUADS_HELD    = FIFO_CREDITS + 2 + OUTPUT_SLOTS;
+
   // CLOCKS, RESETS AND PORTS
   logic         clk = 0;
   logic         ring_clk = 0;
   logic         rst_n = 0;
   logic         ring_rst_n = 0;
   logic         scan_en = 0;
-  logic [56:0]  scan_in = '0;
-  logic [56:0]  scan_out;
+  logic [61:0]  scan_in = '0;
+  logic [61:0]  scan_out;
 
   logic         req_valid = 0;
   logic         req_ready;
@@ -149,6 +156,7 @@ module texel_cache_tb;
   bit          enable_off = 0;      // no request may be accepted
   int unsigned tex_ready_pct = 100;
   int unsigned tex_low = 0;
+  int unsigned tex_high = 0;
 
   bit          first_after_reset = 0;
   int          first_accept_edge = -1;
@@ -168,6 +176,7 @@ module texel_cache_tb;
 
   bit          fill_awaited[logic [7:0]];   // line IDs requested since the last core reset and not yet filled
   int unsigned stray_fills = 0;
+  longint      last_fill = -1;
 
   function automatic void fail(string text);
     errors++;
@@ -298,6 +307,10 @@ module texel_cache_tb;
         window_figure = window_count;
         window_start = -1;
       end
+
+      if (in_flight.size() > QUADS_HELD)
+        fail($sformatf("%0d quads in flight, more than the %0d that the FIFO credits and output slots allow",
+                       in_flight.size(), QUADS_HELD));
     end
   end
 
@@ -311,6 +324,7 @@ module texel_cache_tb;
       assert (fill_awaited.exists(fill_line_id))
       else fail($sformatf("fill for line %h, which no request since the last core reset awaits", fill_line_id));
       fill_awaited.delete(fill_line_id);
+      last_fill = cycle;
     end
     if (!rst_n)
       fill_awaited.delete();
@@ -335,7 +349,10 @@ module texel_cache_tb;
       end
     end
 
-    if (tex_low > 0) begin
+    if (tex_high > 0) begin
+      tex_ready <= 1;
+      tex_high = tex_high - 1;
+    end else if (tex_low > 0) begin
       tex_ready <= 0;
       tex_low = tex_low - 1;
     end else begin
@@ -702,8 +719,8 @@ module texel_cache_tb;
       latency = int'(left_at[id] - accepted_at[id]);
       if (u_l2.requests != requests_before)
         fail($sformatf("hit quad %0d made an L2 request", id));
-      if (latency != 10)
-        fail($sformatf("hit quad %0d left %0d cycles after its request, expected 10", id, latency));
+      if (latency != HIT_LATENCY)
+        fail($sformatf("hit quad %0d left %0d cycles after its request, expected %0d", id, latency, HIT_LATENCY));
       if (latency > worst)
         worst = latency;
       idle($urandom_range(6, 2));
@@ -813,7 +830,52 @@ module texel_cache_tb;
       way_choice(pinned % 4, (3 * pinned + 1) % SETS, WAYS'(pinned), base + 400 + 16 * pinned);
 
     count_streams(base + 600);
+    fill_under_waiting_hits(base + 700);
     finish_test();
+  endtask
+
+  // FILL UNDER WAITING HITS
+  // A miss waits at the head, with four quads that hit its pending line behind it, and four more are offered
+  // around the fill. The misses use sets 0 to 11 and every other line sets 12 to 15, so that no other line is
+  // evicted. The fill is sampled at edge F and clears pending in the bank at F+2. The head sees that
+  // through its copy from F+3, so the miss's read command is loaded at F+4 and its texels leave at F+9.
+  task automatic fill_under_waiting_hits(longint tag_base);
+    logic [39:0] lines[4];
+    logic [39:0] missed;
+    int unsigned first;
+    int          bank;
+    gap_pct = 0;
+    tex_ready_pct = 100;
+    offer_sweep(tag_base, 1);
+    drain();
+    for (int delay = 0; delay < 12; delay++) begin
+      bank = delay % 4;
+      for (int b = 0; b < 4; b++)
+        lines[b] = line_address(b, $urandom_range(15, 12), tag_base);
+      missed = line_address(bank, delay, tag_base + 16 + delay);
+      lines[bank] = missed;
+      u_l2.held[missed] = 1;
+      first = offer_lines(4'hF, lines, 2);
+      for (int n = 0; n < 4; n++) begin
+        for (int b = 0; b < 4; b++)
+          if (b != bank)
+            lines[b] = line_address(b, $urandom_range(15, 12), tag_base);
+        void'(offer_lines(4'hF, lines, 2));
+      end
+      wait_requests(u_l2.total_requests + 1, "miss under waiting hits");
+      idle(8);
+      u_l2.send_fill_at(missed, u_l2.cycle + delay);
+      for (int n = 0; n < 4; n++)
+        void'(offer_lines(4'(1 << bank) | 4'($urandom), lines, 2));
+      drain();
+      u_l2.held.delete();
+      if (left_at[first] != last_fill + 9)
+        fail($sformatf("miss quad %0d left %0d cycles after its fill, expected 9", first, left_at[first] - last_fill));
+      for (int unsigned id = first + 1; id <= first + 4; id++)
+        if (left_at[id] != left_at[id - 1] + 1)
+          fail($sformatf("hit on the filled line, quad %0d, left %0d cycles after quad %0d", id,
+                         left_at[id] - left_at[id - 1], id - 1));
+    end
   endtask
 
   // One pattern of free ways in one set. The ways in the pinned mask are held by quads queued behind a quad
@@ -972,6 +1034,136 @@ module texel_cache_tb;
     end
 
     finish_test();
+  endtask
+
+  // OUTPUT AND FIFO CREDITS
+  task automatic run_credits();
+    longint base;
+    base = 64'hA000;
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 12;
+    gap_pct = 0;
+    output_slots(5, base);
+    output_slots(12, base + 16);
+    fifo_credits_full(base + 32);
+    finish_test();
+  endtask
+
+  // The output holds exactly OUTPUT_SLOTS quads while tex_ready is low. Ways 0 to 2 of one set are loaded in
+  // order and then held by quads that wait at the texel port. The sixth quad releases way 2 when it issues, and
+  // the seventh keeps way 1 at the head, so a new miss on the set must take way 2. One slot fewer leaves no free
+  // way, and one more frees way 1 as well.
+  task automatic output_slots(int set, longint tag_base);
+    logic [39:0] own[WAYS];
+    logic [39:0] fresh;
+    int unsigned first;
+    int unsigned requests_before;
+    longint      start;
+    for (int k = 0; k < WAYS; k++) begin
+      own[k] = line_address(0, set, tag_base + k);
+      u_l2.expected_id[own[k]] = line_id(0, set, k);
+      u_l2.held[own[k]] = 1;
+      void'(offer(single_line_quad(own[k], k[0])));
+    end
+    wait_requests(u_l2.total_requests + WAYS, "loading the ways");
+    check_expected_ids("output slots, loading");
+    u_l2.held.delete();
+    drain();
+
+    // Quads held at the texel port
+    tex_low = 100000;
+    first = next_id;
+    for (int n = 0; n < OUTPUT_SLOTS - 1; n++)
+      void'(offer(single_line_quad(own[0], n[0])));
+    void'(offer(single_line_quad(own[2], 0)));
+    void'(offer(single_line_quad(own[1], 0)));
+    void'(offer(single_line_quad(own[0], 1)));
+    wait_offered();
+    idle(40);
+
+    // The new miss shows which ways were released
+    fresh = line_address(0, set, tag_base + 8);
+    u_l2.expected_id[fresh] = line_id(0, set, 2);
+    u_l2.held[fresh] = 1;
+    requests_before = u_l2.total_requests;
+    void'(offer(single_line_quad(fresh, 1)));
+    start = cycle;
+    while (u_l2.total_requests == requests_before && cycle - start < 100)
+      @(posedge clk);
+    if (u_l2.total_requests == requests_before)
+      fail($sformatf("set %0d: no way released with tex_ready low, so fewer than %0d quads were issued",
+                     set, OUTPUT_SLOTS));
+    check_expected_ids($sformatf("set %0d with %0d quads held at the texel port", set, OUTPUT_SLOTS));
+
+    // Released, every held quad leaves in order and without a gap. The new line's fill waits until they have
+    // left, because a fill in the fill register holds back issue to its bank.
+    tex_low = 0;
+    wait_left(first + OUTPUT_SLOTS + 1, "quads held at the texel port");
+    u_l2.held.delete();
+    drain();
+    for (int unsigned id = first + 1; id < first + OUTPUT_SLOTS + 2; id++)
+      if (left_at[id] != left_at[id - 1] + 1)
+        fail($sformatf("quad %0d left %0d cycles after quad %0d once tex_ready rose", id,
+                       left_at[id] - left_at[id - 1], id - 1));
+  endtask
+
+  // With tex_ready low and every line a hit, acceptance stops with QUADS_HELD quads in flight. Each single
+  // texel transfer then lets the head issue at the next edge, where the FIFO reads an entry, and the entry's
+  // credit lets one waiting quad in two edges after that read.
+  task automatic fifo_credits_full(longint tag_base);
+    int unsigned first;
+    int unsigned accepted;
+    int unsigned oldest;
+    longint      start;
+    longint      quiet;
+    load_lines(tag_base, 1);
+
+    tex_ready_pct = 0;
+    first = next_id;
+    offer_random(2 * QUADS_HELD, tag_base, 1, 16, 100, 2);
+    start = cycle;
+    quiet = cycle;
+    while (cycle - quiet < 30 && cycle - start < 500) begin
+      @(posedge clk);
+      if (req_ready)
+        quiet = cycle;
+    end
+    if (req_ready || offered.size() == 0)
+      fail("acceptance did not stop with tex_ready low");
+    if (next_id - first != QUADS_HELD)
+      fail($sformatf("%0d quads accepted with tex_ready low, expected %0d", next_id - first, QUADS_HELD));
+    else
+      $display("note: %0d quads accepted with tex_ready low", next_id - first);
+
+    // One transfer at a time
+    for (int n = 0; n < 4; n++) begin
+      oldest = in_flight[0].id;
+      accepted = next_id;
+      tex_high = 1;
+      idle(20);
+      if (!left_at.exists(oldest)) begin
+        fail($sformatf("quad %0d did not leave on a single tex_ready pulse", oldest));
+      end else if (next_id != accepted + 1) begin
+        fail($sformatf("%0d quads accepted after one texel transfer with the FIFO full, expected 1",
+                       next_id - accepted));
+      end else if (accepted_at[accepted] != left_at[oldest] + 3) begin
+        fail($sformatf("quad %0d accepted %0d edges after the texel transfer that freed its credit, expected 3",
+                       accepted, accepted_at[accepted] - left_at[oldest]));
+      end
+      if (req_ready)
+        fail("req_ready high again before the next texel transfer");
+    end
+
+    // Released, the held quads and those still offered leave one in every cycle
+    oldest = in_flight[0].id;
+    tex_ready_pct = 100;
+    drain();
+    for (int unsigned id = oldest + 1; id < next_id; id++)
+      if (left_at[id] != left_at[id - 1] + 1) begin
+        fail($sformatf("quad %0d left %0d cycles after quad %0d in the all-hit stream after the stall", id,
+                       left_at[id] - left_at[id - 1], id - 1));
+        break;
+      end
   endtask
 
   // INVALIDATE
@@ -1736,8 +1928,9 @@ module texel_cache_tb;
   endtask
 
   // CASE murphi_fill_read_collision
-  // Quad 0 issues two cycles after its own fill sits in the top's fill register. A spacing of two puts the
-  // second fill in that register in the cycle of the read, and one and three fall either side of it.
+  // Quad 0 issues three cycles after its own fill sits in the top's fill register, because the head sees pending
+  // through its own copy. A spacing of three puts the second fill in that register in the cycle of the read, and
+  // two and four fall either side of it.
   task automatic replay_fill_read_collision();
     logic [39:0] older;
     logic [39:0] newer;
@@ -1778,6 +1971,7 @@ module texel_cache_tb;
       "ring_reset":   run_ring_reset();
       "ring_regs":    run_ring_regs();
       "fill_read":    run_fill_read();
+      "credits":      run_credits();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
