@@ -1,5 +1,7 @@
 // Head of the reorder FIFO: prefetch, head register, issue decision and bank read commands.
-module texel_cache_head (
+module texel_cache_head #(
+  parameter int TAG_ENTRIES = 48      // as in texel_bank
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -78,8 +80,20 @@ module texel_cache_head (
   // Loaded in every cycle and never reset, because the banks hold their vectors clear through a core reset.
   // A copy one cycle old only delays issue after a fill. A pending bit rises only when a line is
   // allocated, which needs a zero count, and no quad in the FIFO holds such a line.
-  always_ff @(posedge clk) begin
-    pending_copy <= pending;
+  // Only ways that exist are copied. The bank ties the pending bits of a missing way low, and they
+  // have no clock arc in its timing view.
+  localparam int WAYS = TAG_ENTRIES / 16;
+
+  for (genvar b = 0; b < 4; b++) begin : g_pending
+    for (genvar line = 0; line < 64; line++) begin : g_line
+      if (line % 4 < WAYS) begin : g_way
+        always_ff @(posedge clk) begin
+          pending_copy[b][line] <= pending[b][line];
+        end
+      end else begin : g_missing
+        assign pending_copy[b][line] = 1'b0;
+      end
+    end
   end
 
   // ISSUE DECISION
