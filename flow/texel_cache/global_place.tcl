@@ -49,7 +49,7 @@ set anchor_boxes [list \
     {^north_rst_n\$}     [list [expr {$channel_x - 2}] [expr {$strip_y + 32}] [expr {$channel_x + 2}] [expr {$strip_y + 36}]] \
     {^east_rst_n\$}      [list [expr {$array_east + 36}] [expr {$channel_y - 2}] [expr {$array_east + 54}] [expr {$channel_y + 2}]] \
     {^(u_enable_sync\.|enable_sync\$)} [list [expr {[um [$core xMin]] + 1}] [expr {$channel_y - 4}] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y + 4}]] \
-    {^u_head\.pending_copy\[} [list [expr {$array_east + 2}] [expr {$channel_y + 22}] [expr {$array_east + 22}] [expr {$channel_y + 54}]] \
+    {^u_head\.(pending_copy|bank_pending)\[} [list [expr {$array_east + 2}] [expr {$channel_y + 22}] [expr {$array_east + 22}] [expr {$channel_y + 54}]] \
     {^select_}           [list [expr {[um [$core xMin]] + 1}] [um [$south_box yMin]] [expr {[um [$north_box xMin]] - 1}] [expr {$channel_y - 8}]]]
 
 set anchored {}
