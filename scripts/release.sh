@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS from the checkout, signs them off and runs the project's own checks.
+# Rebuilds both levels in A0 and B0 from the checkout, signs them off, runs the project's own checks and writes the hand-off views.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,15 +29,17 @@ step bank_views make bank-views
 step top_final make top-final
 
 # B0
-# The bank's B0 is an ECO on its A0 database, so it follows A0.
+# Each level's B0 is an ECO on its A0 database, so it follows A0, and the top's takes the bank's B0 views.
 step bank_b0 make bank-b0
 step bank_b0_views make bank-b0-views
+step top_b0 make top-b0
 
 # SIGN-OFF
 # The top's levels check reads the bank's run, so the bank goes first.
 step bank_signoff make bank-signoff
 step bank_b0_signoff make bank-b0-signoff
 step top_signoff make top-signoff
+step top_b0_signoff make top-b0-signoff
 
 # OWN CHECKS
 step reset_check make check-reset
@@ -48,6 +50,10 @@ step size_bank make check-size-bank
 step size_top make check-size-top
 step flat_timing make check-flat-timing
 step channels make check-channels
+step top_b0_checks make top-b0-checks
+
+# HAND-OFF VIEWS
+step views make views
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
