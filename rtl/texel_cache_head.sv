@@ -83,17 +83,10 @@ module texel_cache_head #(
   // Only ways that exist are copied. The bank ties the pending bits of a missing way low, and they
   // have no clock arc in its timing view.
   localparam int WAYS = TAG_ENTRIES / 16;
+  localparam logic [3:0] SET_WAYS = 4'b1111 >> (4 - WAYS);
 
-  for (genvar b = 0; b < 4; b++) begin : g_pending
-    for (genvar line = 0; line < 64; line++) begin : g_line
-      if (line % 4 < WAYS) begin : g_way
-        always_ff @(posedge clk) begin
-          pending_copy[b][line] <= pending[b][line];
-        end
-      end else begin : g_missing
-        assign pending_copy[b][line] = 1'b0;
-      end
-    end
+  always_ff @(posedge clk) begin
+    pending_copy <= pending & {64{SET_WAYS}};
   end
 
   // ISSUE DECISION
