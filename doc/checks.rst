@@ -333,7 +333,7 @@ The other figures pass: hold is at least 14.1 ps at func SS and 22.7 ps at shift
 Mutants
 =======
 
-The sign-off mutant runs of both levels on the RTL and bench of the freeze (commit 3b7e487) give these figures. Both levels meet the bars of 26 of 30 and 14 of 20.
+The sign-off mutant runs give these figures, the top's on the RTL and bench of the freeze (commit 78caa2b) and the bank's on commit 3b7e487, whose bank RTL is unchanged since. Both levels meet the bars of 26 of 30 and 14 of 20. The draw on the top's earlier RTL (commit 5ce93d4) caught the same counts and left the same mutants, with the second numbered 25.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,7 @@ Each survivor below changes no port of either level in any legal sequence, so no
      - The reset term of the tag gate of ``u_bank2`` set 10 is inverted, so the gate opens in every cycle out of reset and only for ``tag_enable`` in reset.
      - The tags have no reset and load only for a way whose ``allocate`` bit is set. ``allocate`` is nonzero only when a miss on that set completes its lookup, which also raises ``tag_enable``. The tags therefore take new values at the same edges as before and hold at the others.
    * - ``texel_cache``
-     - all 25
+     - all 27
      - ``quad`` is stuck at 1 in ``tag_enable`` of ``u_bank3`` set 6, which then also rises for an empty head or a marker that names set 6 with ``head_used`` set.
      - No lookup completes in such a cycle, so ``allocate`` and ``increment`` are zero. A marker already opens the state gate, and ``decrement`` and ``filled`` come with the read and fill selects, which open it too. The tags and line state reload their own values. The top also sends ``lk_used`` only with a quad, so outside reset the extra term never rises.
    * - ``texel_cache``

@@ -461,4 +461,4 @@ The top's B0 starts from A0's final database and its final extraction, takes the
 RTL freeze
 ==========
 
-The RTL was frozen at commit 5ce93d4. Its changes since the first freeze (commit b28ff73) were the regional copies of the core reset (review findings R16 and R17). On it the top's bench passed its 13 items, with hit latency 10 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stayed at 100%, the mutant draws caught 28 of 30 and 17 of 20 with the survivors of the first freeze (checks note, section Mutants), and the four-state reset check passed, so the second review's cases (R12 to R14), which are bench runs, passed again. The register stages of review finding R18 reopen the RTL, and the freeze is declared again after that change. From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
+The RTL is frozen at commit 78caa2b. Its changes since the first freeze (commit b28ff73) are the regional copies of the core reset (review findings R16 and R17, commit 5ce93d4) and the register stages of review finding R18. On it the top's bench passes its 14 items, with hit latency 11 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stay at 100% (515 lines, 189 branches), the mutant draws catch 28 of 30 and 17 of 20 with the same survivors as before (checks note, section Mutants), the four-state reset check passes, and the Murphi pipeline model finds no error, so the second review's cases (R12 to R14), which are bench runs, pass again. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
