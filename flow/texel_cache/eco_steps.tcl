@@ -56,15 +56,17 @@ proc record_nets {block} {
     return $record
 }
 
-# CLOCK TREE AND MACROS
-# The resizer leaves alone what carries the database's dont_touch flag. Cells that drive a clock net,
-# the clock nets themselves and the macros get it for the repairs, and lose it again before routing.
+# CLOCK TREE
+# The resizer leaves alone what carries the database's dont_touch flag. Cells that drive a clock net
+# and the clock nets themselves get it for the repairs, and lose it again before routing. Macros
+# don't: on the routed top, repair_design stopped with RSZ-3006 at the first fill wire into a bank,
+# since a buffer before a dont_touch load pin cannot be inserted. No macro has a master to swap to.
 proc hold_clock_tree {block} {
     set held {}
     set cells 0
     set nets 0
     foreach inst [$block getInsts] {
-        set keep [[$inst getMaster] isBlock]
+        set keep 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set keep 1 }
         }
@@ -84,7 +86,7 @@ proc hold_clock_tree {block} {
     if {$nets == 0} {
         error "no net of the database is marked as a clock net"
     }
-    puts "eco: $cells clock tree cells and macros and $nets clock nets held from the repairs"
+    puts "eco: $cells clock tree cells and $nets clock nets held from the repairs"
     return $held
 }
 
