@@ -167,3 +167,46 @@ The families that remain, by worst slack:
 
 The fill paths were not changed by R18. A fill bit leaves the top of the north strip, crosses a north bank on M7, where no buffer can stand, and then runs along the central channel to the inner edges of a north and a south bank. The scan joins are chain hops between leaf groups in different regions, which functional mode times at 943 ps through the ``SI`` pins. The ``tex_ready`` paths end at clock gates, which the tree clocks about 100 ps ahead of their registers, because the queue writes an arriving texel into an entry only when it does not go straight to the texel register, so ``tex_ready`` selects the entry gate. The strip registers sit at their stage, over the east bank, and reach the east column through an SDFHx1, whose output is weak, and five buffers. The clock slew at the sideband RAM's read clock (126.3 ps) is over the limit of 100 ps, because the RAM's clock buffer took a leaf net 99 ps off the mean.
 
+Route stage
+===========
+
+The route stage ran on the tree's database to its global route, and was stopped at the start of detailed routing::
+
+    route: after repair, placement estimate: setup -310.2 ps, hold +4.8 ps, TNS -12.9 ns
+    global route: 1395 congested gcells, by region: north_strip 18 south_strip 0 west_column 0
+      east_column 0 vertical_channel 0 central_channel 725 over_banks 652
+    global route: setup -129.5 ps, hold -47.0 ps, TNS -2.2 ns
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - build
+     - setup (ps)
+     - TNS (ns)
+     - hold (ps)
+     - congested gcells
+   * - commit d41e691 (``runs/top_a0_routed.rst``)
+     - -290.0
+     - -100.2
+     - -53.9
+     - 323 (central channel 110, over banks 194)
+   * - commit 4f30de1 (R18)
+     - -129.5
+     - -2.2
+     - -47.0
+     - 1,395 (central channel 725, over banks 652)
+
+.. figure:: ../doc/images/texel_cache_congestion_r18.png
+
+   Congested gcells of the global route of commit 4f30de1 (``make congestion-picture`` on the tree's database with the route stage's congestion report).
+
+Setup on the global route's parasitics improved by 160 ps and TNS by a factor of 45, but the route is more congested. The congested gcells lie where each bank's inner edge ends at a channel, which is where the pending vectors leave the banks. The flow holds the head's pending copy in the east column above the result queues, so the 96 pending wires of the west banks now run the length of the central channel (91 at its east cut, against 64 read word wires). Before R18 the pending bits ended in the issue logic, which the placer kept near the pins and reduced to a few wires. The gcells of the report that were read are over by one or two tracks each. The channel cut check on this placement passes every cut but the north strip (69.8% against 60%, from the fill wires and the west bank's texels on their way to the strip stage).
+
+Not done
+========
+
+- The route was not taken through detailed routing, so there is no extracted or signed-off figure for the R18 top.
+- The next build holds each bank's pending copy beside that bank's pins, or leaves it to the placer, and judges it at global route.
+- The fill register into the west banks, the scan chain joins across the die, ``tex_ready`` into the queue entry gates and the strip registers into the east column remain, with the figures above.
+- The sideband RAM's read clock is over the clock transition limit.
+- The north strip stays over its 60% at the cut check.

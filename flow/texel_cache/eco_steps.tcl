@@ -57,36 +57,22 @@ proc record_nets {block} {
 }
 
 # CLOCK TREE
-# The resizer leaves alone what carries the database's dont_touch flag. Cells that drive a clock net
-# and the clock nets themselves get it for the repairs, and lose it again before routing. Macros
-# don't: on the routed top, repair_design stopped with RSZ-3006 at the first fill wire into a bank,
-# since a buffer before a dont_touch load pin cannot be inserted. No macro has a master to swap to.
+# The resizer leaves alone what carries the database's dont_touch flag. The clock nets get it for
+# the repairs, and lose it again before routing. Cells don't: on the routed top, repair_design
+# stopped with RSZ-3006 at the first fill wire into a bank and then at the first net into a clock
+# gate's enable, since no buffer can be inserted before a load pin of a dont_touch cell.
 proc hold_clock_tree {block} {
     set held {}
-    set cells 0
-    set nets 0
-    foreach inst [$block getInsts] {
-        set keep 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set keep 1 }
-        }
-        if {$keep && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-            incr cells
-        }
-    }
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held $net
-            incr nets
         }
     }
-    if {$nets == 0} {
+    if {![llength $held]} {
         error "no net of the database is marked as a clock net"
     }
-    puts "eco: $cells clock tree cells and $nets clock nets held from the repairs"
+    puts "eco: [llength $held] clock nets held from the repairs"
     return $held
 }
 
