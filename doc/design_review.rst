@@ -135,4 +135,4 @@ The plan was reviewed before design work against the requirements alone, by read
      - serious
      - The request stage counts 64 FIFO credits and gets one back two edges after the head reads an entry, so acceptance no longer waits on the FIFO. The slot routing moves ahead of the request register. The FIFO registers its selects and sideband and writes them at edge 3. The head decides issue on a registered copy of the pending vectors. Each strip registers its crossbar stage, so hit latency goes from 10 to 11 cycles, the output credits from 5 to 6 and the output queue from 4 to 5 entries behind the texel register. The texel register's source no longer depends on ``tex_ready``, and the counters register their inputs. Read before its RTL, the change was accepted with three amendments. The strip registers replace a landing register in the east column, which would still have crossed the die from the bank pins in one cycle. The copy of the enable in the west column was dropped, because it broke a reset rule of the interface with either reset value, and the flow places the enable synchroniser in the west column instead. The top takes 17 core chains, because 15 would exceed the 450 planned. The fill, miss and fill conflict paths are left to the floorplan.
      - signoff bench, coverage and mutants, the four-state reset check, the Murphi pipeline model, and the top's next tree
-     - partly: bench (14 items, with a new run for the output and FIFO credits), coverage, mutants, the four-state reset check and the pipeline model pass on commit 78caa2b. The flow's constraint check then found the copies of the fourth way's pending bits unconstrained, since the bank ties them low without a clock arc, so the copy holds only the ways that exist. The tree is read in the run record of the top's next build
+     - partly: bench (14 items, with a new run for the output and FIFO credits), coverage, mutants, the four-state reset check and the pipeline model pass on commit 78caa2b. The flow's constraint check then found the copies of the fourth way's pending bits unconstrained, since the bank ties them low without a clock arc, so the copy holds only the ways that exist. On the top's next build (commit 4f30de1) setup after the tree read -338.1 ps at 603 endpoints, against -464.8 ps at 3,285, and -129.5 ps on the global route, whose congestion rose to 1,395 gcells where the pending wires leave the banks (runs/top_a0_r18.rst)

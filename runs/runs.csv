@@ -92,3 +92,11 @@ dev_a0_resets,ef44fcb,texel_bank_b0,final,13.5,0.0,3.5,,0,37941,,"B0 hold repair
 dev_a0_resets,99a9a77,texel_cache,detailed_route,,,,,,,,"first detailed pass left 21,531 markers after 55 minutes on 10 threads (25,343 on commit a63b807); stopped in the second pass, no routed database"
 top_a0_queue,3ddbd6e,texel_cache,place,-44.6,-6645.6,,,,34874,,"output queue held by bit in pin order; worst tex_ready into the texel register; on the same synthesis, floorplan and bank as dev_a0_resets"
 top_a0_queue,3ddbd6e,texel_cache,cts,-464.8,-613093.2,-8.2,,,,,"-379.9 ps before hold repair (-153.8 on 99a9a77); u_bank0 texels into the queue -325.0 ps (-407.6); worst now u_request credits and req_valid into the FIFO's allocation, west to east; 2848 hold buffers (3.0%, against 4661)"
+top_a0_routed,d41e691,texel_cache,global_route,-290.0,-100194.2,-53.9,323,,,,"323 congested gcells (central channel 110, over banks 194, north strip 19); -363.4 ps on the scaled estimate after repair; tree of commit 3ddbd6e"
+top_a0_routed,d41e691,texel_cache,detailed_route,-358.7,-102314.7,-85.5,,714,,,"five passes leaving 16355, 4803, 3045, 962 and 714 markers; 10379 s on 10 threads; figures on the route stage's extraction"
+top_a0_routed,d41e691,texel_cache,eco,-317.5,-52947.0,-85.3,,,51322,,"Vt ECO: 5369 cells to SLVT, 20.0% SLVT; 27758 repair buffers, 2896 hold buffers (2.7% of cell area); utilisation 50.5%"
+top_a0_routed,d41e691,texel_cache,flat_timing,-324.6,,-93.5,,,,,"func SS; the bank's own paths in all four placements +14.1 ps setup and +18.4 ps hold at SS, +5.0 ps hold at FF; bank inputs and outputs -49.5 to -131.3 ps from the top's wires; shift hold: banks +7.5 ps, top -26.3 ps"
+top_a0_r18,4f30de1,texel_cache,synthesis,,,,,,22395,3463.9,"R18 register stages; the freeze commit 78caa2b gives 22420 cells with the same registers"
+top_a0_r18,4f30de1,texel_cache,place,5.0,0.0,,,,39881,,"unscaled estimate; SLVT 1.3%; 7578 flops in 18 chains"
+top_a0_r18,4f30de1,texel_cache,cts,-338.1,-31388.9,2.7,,,,,"603 failing endpoints (3285 on commit 3ddbd6e); 3754 hold buffers (3.4%); clock slew 126.3 ps at the sideband RAM's read clock; worst the fill register into the west banks"
+top_a0_r18,4f30de1,texel_cache,global_route,-129.5,-2156.1,-47.0,1395,,,,"1395 congested gcells (central channel 725, over banks 652, north strip 18); -310.2 ps on the scaled estimate after repair; stopped before detailed routing"

@@ -39,4 +39,50 @@ With more than 100 congested gcells the stage stops the detailed router after pa
 
 The first pass of commit 99a9a77 had left 21,531 markers, and the five passes of commit a63b807 1,249. On the stage's own extraction the routed top reads setup -358.7 ps, hold -85.5 ps and TNS -102.3 ns. The scaled placement estimate after repair (-363.4 ps) was within 5 ps of the extracted figure, so the scale of 1.6 on the platform's wire resistance and capacitance holds for this floorplan.
 
-SIGNOFF
+ECO and finish
+==============
+
+The Vt ECO (``TOP_ECO=vt``, 141 s) swapped 5,369 cells to SLVT and stopped at the plan's 20% share (10,264 of 51,322 cells), taking setup to -317.5 ps and TNS to -52.9 ns on the route stage's extraction. It cannot add the buffers that hold needs (-85.3 ps). The size check on the final database passes every limit: utilisation 50.5%, SLVT 20.0%, hold buffers 2.7% of cell area. Of the 51,322 cells, 27,758 are repair buffers, 2,896 hold buffers, 1,044 clock buffers, 5,492 registers and 12,826 logic.
+
+.. figure:: ../doc/images/texel_cache_congestion_routed.png
+
+   Routing usage of the global route of this run (``make congestion-picture`` on the route stage's database).
+
+Sign-off
+========
+
+``signoff run signoff/texel_cache.toml -j 10`` ran every group but the DRC deck, which takes most of a top's run and which the 714 router markers would fail anyway, and the RTL groups (bench, coverage, mutants), which had passed on this RTL. SIGNOFF_LINES
+
+- Equivalence, the RTL match, gate-level simulation and clock-domain crossings pass, which confirms the fixes of commits c021abb (the early-launch step moved two rd_line flops onto the ungated tree) and cc4b21f (the ring chain ended on a synchroniser's first stage). Their pending rows are removed.
+- Setup at SS reads -171.4 ps (850 of 13,885 endpoints, 60.0 ns in all), worst from ``fill_bank`` into the head gate's enable, against -317.5 ps on the route stage's own extraction. At TT 50 endpoints miss by up to 5.3 ps, from ``tex_ready``. An output to a scan port misses by 304.7 ps in functional mode (``bank_fill_data[7]`` to ``scan_out[55]``).
+- Hold misses by 72.9 ps at SS and 67.7 ps at FF, at the fill port's input register (``fill_data`` to ``bank_fill_data``), 353 to 439 endpoints.
+- 805 pins are over the 200 ps data transition limit at SS, worst 0.98 ns at the banks' fill pins (2,176 and 1.136 ns in the release run of commit b533f89).
+- LVS finds 17 shorts, one of them VDD to VSS through two fill buffers' outputs, from the router markers (446 in the release run).
+- Power passes its items.
+
+Project checks
+==============
+
+- Scan shift: SCAN SHIFT PASS, 21,000 flops on 57 chains, longest 448 (``make check-scan-top`` on ``final.odb``).
+- Flat timing (``make check-flat-timing``): FAIL in every mode and corner on the top's own paths (func SS setup -324.6 ps and hold -93.5 ps on the flow's extraction). The bank's own paths pass in all four placements, with setup +14.1 ps at SS and hold +5.0 ps at FF in func and +7.5 ps at FF in shift, so the bank's 7 ps hold margin covers its placements. The paths into and out of the banks miss by 49.5 to 131.3 ps at SS, because of the top's wires.
+
+Routed ECO on this top
+======================
+
+The routed ECO stage (``TOP_ECO=routed``) ran for the first time on a real top, on a copy of this route. Its first two attempts stopped in ``repair_design`` with RSZ-3006, because the stage held the macros and the clock gates dont_touch and no buffer can be inserted before a load pin of such a cell. It now holds only the clock nets (commit aa5615b). The third attempt repaired::
+
+    eco before: setup -358.7 ps, TNS -102314.7 ps on 1441 endpoints, hold -85.5 ps on 579 endpoints, 807 slew
+    eco after transition repair: setup -255.2 ps, hold -85.5 ps, 2 slew
+    eco after hold repair: setup -255.2 ps, hold 4.0 ps on 0 endpoints
+    eco after setup repair: setup -256.0 ps, TNS -141979.4 ps on 1310 endpoints, 9 slew
+    eco: 2128 instances added (4.15% of 51322), 0 removed, 226 resized, 544 swapped in flavour
+    eco: 105 existing cells moved, the largest 7.565 um (wire56160)
+
+Most of the setup gain came from the transition repair at the fill pins. Its incremental route had not finished when this record was written, so the stage has no routed result yet. As it stands it would break two of B0's bars (3% added, no cell moved over 1 um), which the B0 stage keeps with its own limits.
+
+Not done
+========
+
+- The DRC deck was not run on this top.
+- The routed ECO's incremental route did not finish, so it gives no extracted figure.
+- The top's B0 was not run, since A0 misses setup and hold.
