@@ -446,7 +446,7 @@ Timing, Vt and hold
 - LVT is the base library. SLVT is used only where timing repair needs it, planned at no more than 20% of cells at each level against the limit of 25%.
 - Long paths are fixed in the RTL. The known one is the per-set allocate decision, which stays in one cycle.
 - The last setup misses of the routed bank, a few picoseconds that only the routed wires show, are closed by a timing ECO stage between route and finish. It swaps the LVT and RVT cells of every path within 10 ps to SLVT. The flavours share one footprint, so no cell moves and no wire changes (runs/bank_a0_route.rst).
-- At the top, the make variable ``TOP_ECO`` chooses the stage between route and finish. ``vt``, the default, is the same Vt swap. ``routed`` repairs transition, hold and setup on the extracted top, with the clock tree and the macros left alone and SLVT held to 20% of the cells, and routes the changed nets again.
+- At the top, the make variable ``TOP_ECO`` chooses the stage between route and finish. ``vt``, the default, is the same Vt swap. ``routed`` repairs transition, hold and setup on the extracted top, with the clock nets left alone and SLVT held to 20% of the cells, and routes the changed nets again. The clock cells and macros are not held dont_touch, because the resizer then cannot buffer a net into a bank pin or a clock gate's enable (RSZ-3006).
 - ``scan_en`` is held by case analysis in every sign-off mode. The flows give it the 8 ns of the shift clock, so that its buffer tree is built for slew and load and is not the worst path of every stage.
 
 B0 ECO
