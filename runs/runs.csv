@@ -100,3 +100,5 @@ top_a0_r18,4f30de1,texel_cache,synthesis,,,,,,22395,3463.9,"R18 register stages;
 top_a0_r18,4f30de1,texel_cache,place,5.0,0.0,,,,39881,,"unscaled estimate; SLVT 1.3%; 7578 flops in 18 chains"
 top_a0_r18,4f30de1,texel_cache,cts,-338.1,-31388.9,2.7,,,,,"603 failing endpoints (3285 on commit 3ddbd6e); 3754 hold buffers (3.4%); clock slew 126.3 ps at the sideband RAM's read clock; worst the fill register into the west banks"
 top_a0_r18,4f30de1,texel_cache,global_route,-129.5,-2156.1,-47.0,1395,,,,"1395 congested gcells (central channel 725, over banks 652, north strip 18); -310.2 ps on the scaled estimate after repair; stopped before detailed routing"
+top_a0_routed,d41e691,texel_cache,signoff,-171.4,-60020.0,-72.9,,,51322,,"signoff on every group but drc and the RTL groups: slack, electrical (805 pins over, 0.98 ns at the fill pins), clocks (port skew 178.2 ps), lvs (17 shorts) open; equiv, rtl, gatesim, crossings, power (170 mW) and ir (1.76% VDD, 1.74% VSS) pass; routing, levels and goals unfinished at landing"
+top_a0_routed,aa5615b,texel_cache,routed_eco,-256.0,-141979.4,4.0,,,53449,,"TOP_ECO=routed on a copy of the routed top of commit d41e691: 807 slew violations to 9, hold -85.5 to +4.0 ps, 2128 instances added (4.15%), 105 cells moved up to 7.565 um; incremental route unfinished at landing"

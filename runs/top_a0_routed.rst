@@ -51,14 +51,44 @@ The Vt ECO (``TOP_ECO=vt``, 141 s) swapped 5,369 cells to SLVT and stopped at th
 Sign-off
 ========
 
-``signoff run signoff/texel_cache.toml -j 10`` ran every group but the DRC deck, which takes most of a top's run and which the 714 router markers would fail anyway, and the RTL groups (bench, coverage, mutants), which had passed on this RTL. SIGNOFF_LINES
+``signoff run signoff/texel_cache.toml -j 10`` ran every group but the DRC deck, which takes most of a top's run and which the 714 router markers would fail anyway, and the RTL groups (bench, coverage, mutants), which had passed on this RTL.
+
+Its verdicts, as the run printed them (10 cores)::
+
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    6 of 6 items passed, 121 s
+    PASS  design       14 of 14 items passed, 122 s
+    FAIL  equiv        6 of 7 items passed, 132 s      (only the pending row: remove it)
+    FAIL  rtl          6 of 7 items passed, 142 s      (the same)
+    N/A   antenna      the kit has no antenna rules
+    FAIL  gatesim      18 of 19 items passed, 227 s    (the same)
+    FAIL  crossings    7 of 8 items passed, 761 s      (the same)
+    OPEN  lvs          6 of 7 items passed, 1838 s
+    PASS  grid         7 of 7 items passed, 2201 s
+    PASS  placement    4 of 4 items passed, 2229 s
+    FAIL  power        4 of 5 items passed, 3012 s     (the same)
+    PASS  macros       11 of 11 items passed, 3576 s
+    PASS  parasitics   3 of 3 items passed, 3869 s
+    OPEN  electrical   7 of 13 items passed, 3869 s
+    OPEN  slack        25 of 36 items passed, 3870 s
+    PASS  corners      11 of 11 items passed, 3870 s
+    FAIL  ir           2 of 3 items passed, 5838 s     (the same)
+    PASS  exceptions   3 of 3 items passed, 6553 s
+    OPEN  clocks       11 of 16 items passed, 6553 s
+    PASS  constrained  19 of 19 items passed, 6554 s
+    PASS  sdc          23 of 23 items passed, 6557 s
+
+The routing, levels and goals checks had not finished after 6,600 s, when the run was stopped for landing, so they have no verdict from this run. A FAIL marked "the same" failed only on its pending row, because the check itself passed, and the row is removed.
 
 - Equivalence, the RTL match, gate-level simulation and clock-domain crossings pass, which confirms the fixes of commits c021abb (the early-launch step moved two rd_line flops onto the ungated tree) and cc4b21f (the ring chain ended on a synchroniser's first stage). Their pending rows are removed.
-- Setup at SS reads -171.4 ps (850 of 13,885 endpoints, 60.0 ns in all), worst from ``fill_bank`` into the head gate's enable, against -317.5 ps on the route stage's own extraction. At TT 50 endpoints miss by up to 5.3 ps, from ``tex_ready``. An output to a scan port misses by 304.7 ps in functional mode (``bank_fill_data[7]`` to ``scan_out[55]``).
+- Setup at SS reads -171.4 ps (850 of 13,885 endpoints, 60.0 ns in all), worst from ``fill_bank`` into the head gate's enable, against -317.5 ps on the route stage's own extraction of the same database. On this database the flow's extraction overstated sign-off's setup miss by 146 ps. At TT 50 endpoints miss by up to 5.3 ps, from ``tex_ready``. An output to a scan port misses by 304.7 ps in functional mode (``bank_fill_data[7]`` to ``scan_out[55]``).
 - Hold misses by 72.9 ps at SS and 67.7 ps at FF, at the fill port's input register (``fill_data`` to ``bank_fill_data``), 353 to 439 endpoints.
 - 805 pins are over the 200 ps data transition limit at SS, worst 0.98 ns at the banks' fill pins (2,176 and 1.136 ns in the release run of commit b533f89).
 - LVS finds 17 shorts, one of them VDD to VSS through two fill buffers' outputs, from the router markers (446 in the release run).
-- Power passes its items.
+- Power passes its items: 170 mW, each bank counted with the 26.18 mW of its own run.
+- Static IR drop is 1.76% on VDD and 1.74% on VSS, within the top's 2.0%, with the bumps of the plan as sources (450 VDD and 540 VSS points). It had not been measured on the grid of commit d0b324e before.
+- Port-register skew is 178.2 ps at SS against 47.2 ps (323 of 1,554 port registers over, worst ``u_request.credits[11]``), and clock slew 66.8 ps at TT against 60 ps at two miss landing registers.
+- The SDC, constraint and exception checks pass.
 
 Project checks
 ==============

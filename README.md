@@ -26,7 +26,7 @@ The design is **not signed off**. The bank is signed off in A0 and B0; the top i
 
 The R18 top was not taken through detailed routing. Its global route is more congested where the banks' pending pins meet the channels, because the flow holds the head's pending copy in the east column and so draws the west banks' pending wires along the central channel.
 
-**Routed top of commit d41e691** (RTL before R18, `runs/top_a0_routed.rst`). The tree of commit 3ddbd6e was routed through five detailed passes (16,355, 4,803, 3,045, 962 and 714 markers) on 10 threads in 2.9 hours. On the route stage's extraction it read setup -358.7 ps and hold -85.5 ps, and -317.5 ps and -85.3 ps after the Vt ECO (SLVT 20.0%). Sign-off, run on every group but the DRC deck and the RTL groups: equivalence, RTL match, gate-level simulation, crossings, size, structure, placement, grid, macros, parasitics, corners and power pass; setup misses by 171.4 ps at SS (850 endpoints) and hold by 72.9 ps at the fill port's register, 805 pins are over the transition limit (worst 0.98 ns at the banks' fill pins), LVS finds 17 shorts, and EXTRA_SIGNOFF. Scan shift passes through its 57 chains. Flat timing fails on the top's own paths, while the bank's own paths pass in all four placements (setup +14.1 ps at SS, hold +5.0 ps at FF).
+**Routed top of commit d41e691** (RTL before R18, `runs/top_a0_routed.rst`). The tree of commit 3ddbd6e was routed through five detailed passes (16,355, 4,803, 3,045, 962 and 714 markers) on 10 threads in 2.9 hours. On the route stage's extraction it read setup -358.7 ps and hold -85.5 ps, and -317.5 ps and -85.3 ps after the Vt ECO (SLVT 20.0%). Sign-off, run on every group but the DRC deck and the RTL groups: equivalence, RTL match, gate-level simulation, crossings, size, structure, placement, grid, macros, parasitics, corners and power pass; setup misses by 171.4 ps at SS (850 endpoints, against -317.5 ps on the flow's own extraction) and hold by 72.9 ps at the fill port's register, 805 pins are over the transition limit (worst 0.98 ns at the banks' fill pins), LVS finds 17 shorts, static IR drop is 1.76% on VDD and 1.74% on VSS at 170 mW (within 2.0%), port-register skew is 178.2 ps against 47.2 ps and clock slew 66.8 ps at TT against 60 ps; the SDC, constraint and exception checks pass, and the routing, levels and goals checks had not finished when the run was stopped for landing. Scan shift passes through its 57 chains. Flat timing fails on the top's own paths, while the bank's own paths pass in all four placements (setup +14.1 ps at SS, hold +5.0 ps at FF).
 
 **Development build of commits ef44fcb to 3ddbd6e** (`runs/top_a0_resets.rst`): the bank's hold margin in its four placements, the crossbar by bit, the regional reset copies (review findings R16 and R17) and the bank clock pins.
 
@@ -46,7 +46,7 @@ Closed:
 - On the routed top of commit d41e691, sign-off's equivalence, RTL match, gate-level simulation and crossing checks pass, which confirms the fixes of commits c021abb and cc4b21f.
 - Hand-off views: `make views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC for both levels in A0 and B0, and `doc/integration.rst` gives the integrator's notes.
 - The project's own checks: scan shift through every chain, the four-state reset check, size and Vt, flat timing with a table for each bank placement, and the channel cut count, each seen to fail on a broken input.
-- CI (`make ci`) passed 9 of 9 on a clean clone of commit a26e20d (about 30 minutes on 2 threads beside the builds).
+- CI (`make ci`) passed 9 of 9 on a clean clone of commit ddcf41a with an empty HOME (about 20 minutes on 3 threads beside the builds). Later commits change only documents, run records and the pending list.
 
 Open:
 
@@ -76,7 +76,7 @@ Open:
 | top outline and channels | about 1.8:1, channels at most 12 um | 506.5 x 281.3 um (1.80:1), channels 11.88 and 11.83 um, 50.5% utilisation (routed top of commit d41e691) | top floorplan, size check |
 | scan chains | at most 500 flops | bank 11 chains; top 57 chains through the banks (21,000 flops, longest 448), all shifted through on the routed top of commit d41e691; with R18 the top has 62 chains (7,578 of its own flops in 18 chains) | make check-scan-bank, check-scan-top, bank-b0-checks |
 | routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no marker (development build of commit ef44fcb); top on M2 to M7 with 714 router markers after five passes on a global route with 323 congested gcells (commit d41e691); R18: 1,395 congested gcells on the global route of commit 4f30de1 | sign-off routing, route logs |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.35% in A0 (development build of commit ef44fcb) and in A0 and B0 (release run of commit b533f89); top 3.73% (release run of commit 49d5b60, the grid before commit d0b324e), not measured on the current grid | sign-off ir |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.35% in A0 (development build of commit ef44fcb) and in A0 and B0 (release run of commit b533f89); top 1.76% on VDD and 1.74% on VSS at 170 mW, the banks counted at their own power, on the routed top of commit d41e691 | sign-off ir |
 | B0 ECO | hold uncertainty 10 ps, data transition 150 ps; at most 3% added, no move over 1 um | bank: hold +3.5 ps at FF, setup +13.5 ps, 0.95% added, largest move 0.27 um, SIGNOFF PASS (development build of commit ef44fcb); top: scripts written, not run, since the routed A0 top misses setup and hold | bank B0 sign-off and size check |
 
 Timing and power figures that rest on the RAMs come from their typical-only Liberty views and are estimates.
