@@ -331,6 +331,28 @@ if {[dict size $fill_pins] != 512 || [dict size $fill_registers] != 512} {
     error "anchors: [dict size $fill_pins] fill pins on u_bank0 and [dict size $fill_registers] fill data registers, expected 512"
 }
 set occupied [edge_pins $block north]
+
+# FILL_VALID AT THE MIDDLE OF THE FILL REGISTER
+# fill_valid enables the fill register's clock gate, whose copies the tree spreads along the
+# register, and the port budget leaves that enable about 380 ps after the ports' mean arrival. With
+# its pin at the middle of the north edge, 230 um east of the register's west end, fill_valid into
+# the westmost copy's enable read -46.4 ps on the global route of commit 45850e8, 150 ps of it in
+# three wire buffers. Its pin therefore moves to the x of the middle of the fill pins, ahead of the
+# fill data ports, and the gate's enable logic is held just below the register at that x.
+set fill_middle [expr {([tcl::mathfunc::min {*}[dict values $fill_pins]] + [tcl::mathfunc::max {*}[dict values $fill_pins]]) / 2}]
+set valid_bterm [$block findBTerm fill_valid]
+if {$valid_bterm eq "NULL"} { error "anchors: no port fill_valid" }
+set valid_before [lindex [dict get $occupied fill_valid] 0]
+dict set occupied fill_valid [move_pin_along_edge $block $valid_bterm $fill_middle $occupied]
+set fill_gate [lindex [cells_named {^u_fill\.u_data_gate\.u_icg$}] 0]
+if {$fill_gate eq ""} { error "anchors: no fill data clock gate u_fill.u_data_gate.u_icg" }
+set fill_enable_cone [fanin_cone [list [[$fill_gate findITerm ENA] getNet]] {} 24]
+anchor_cells [concat [list $fill_gate] $fill_enable_cone] \
+    [list [expr {[um $fill_middle] - 8}] [expr {[um [$core yMax]] - 26}] [expr {[um $fill_middle] + 8}] [expr {[um [$core yMax]] - 19}]] \
+    "the fill register's gate and its enable"
+puts [format "anchors: fill_valid moved along the north edge from %.1f to %.1f um" [um $valid_before] \
+    [um [lindex [dict get $occupied fill_valid] 0]]]
+
 set port_moves {}
 set rank 0
 foreach bit [lsort -integer [dict keys $fill_pins]] {
