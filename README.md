@@ -99,7 +99,7 @@ The tools the project needs are those of the ASAP7 flow machine: OpenROAD and Op
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the four-state reset check, the stale-fill check, the reference model test, the bank flow through detailed placement with the floorplan and scan rules and early sign-off, and the top's synthesis with early sign-off |
 | `make model` | both Murphi models (outside CI, about 1.5 minutes) |
-| `make bank-final`, `make top-final` | a level to GDS; every stage saves a database under `build/` and reruns only when its inputs' content changes |
+| `make bank-final`, `make top-final` | a level to GDS; every stage saves a database under `build/` and reruns only when its inputs' content changes; the top's global route (`make top-global-route`, with the repairs before and on it) and its detailed route (`make top-route`) are stages of their own |
 | `make top-unit-cells` | the top's synthesis again with its units kept as modules, and a table of their cells, flops and area beside the flat count (`build/texel_cache/unit_cells/unit_cells.txt`) |
 | `make bank-views` | the bank's LEF and Liberty at SS, TT and FF, one corner a session, from its most advanced database |
 | `make bump-sources` | the top's bump feed points for sign-off's IR check (`signoff/texel_cache.bumps.toml`), from its power grid; run again after a change to the outline or the M9 straps |
