@@ -84,10 +84,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # f2eee4d, l2req_ready into the landing buffers met setup after the tree's repair and read -123.6 ps
 # on the global route, whose parasitics put the landing buffers' clock 230 ps before the ports' mean.
 # On a route with few congested gcells, setup and hold are therefore repaired once more on the
-# global route's parasitics, and the nets that the repair changes are routed again incrementally.
-# On a congested route the incremental router can take hours, so the repair is skipped there.
+# global route's parasitics, and the design is then routed again. On a congested route the router
+# can take hours, so the repair is skipped there.
+# The repair first ran inside an incremental global route (-start_incremental before it,
+# -end_incremental after it). On the tree of commit 83421ba the router stopped there with GRT-0228,
+# an edge usage of 65534 against a limit of 3,900, which is an edge count gone below zero in the
+# incremental update. The repair therefore works on the finished route's parasitics, and the whole
+# design is routed again after it, which takes about ten minutes and writes a full congestion report.
 if {$congested <= 100} {
-    global_route -start_incremental -allow_congestion
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100 -setup_margin 5
     if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
@@ -95,15 +99,11 @@ if {$congested <= 100} {
     }
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
-    # The incremental router may not write its congestion report even where gcells overflow (it
-    # warned GRT-0115 and wrote none on commit 45850e8), so a missing report is not read as no
-    # congestion: the count before the repair stands, and detailed routing is planned from it.
-    if {[file exists $report_dir/route_congestion_repair.rpt]} {
-        set congested [expr {max($congested, [report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt])}]
-    } else {
-        puts "global route after repair: no congestion report written; the $congested congested gcells before the repair stand"
-    }
+    file delete -force $report_dir/route_congestion_repair.rpt
+    global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt -verbose
+    # The router writes its congestion report only where gcells overflow, and the count after the
+    # repair replaces the one before it.
+    set congested [report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt]
     estimate_parasitics -global_routing
     puts "global route after repair:"
     report_worst_slack -max -digits 1

@@ -21,7 +21,7 @@ file mkdir $report_dir
 # CONGESTION OF THE GLOBAL ROUTE
 # The number of detailed passes follows the congested gcells that the global route stage reported,
 # read again from its congestion reports: the route before its repair, and after it where the
-# incremental router wrote one (a route with no congested gcell has no report). Without the stage's
+# router wrote one (a route with no congested gcell has no report). Without the stage's
 # overflow summary there is no count, and the stage stops.
 source $::env(FLOW_DIR)/texel_cache/overflow.tcl
 set first_report $report_dir/route_congestion.rpt
