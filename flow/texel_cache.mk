@@ -22,7 +22,8 @@ TOP_ECO ?= vt
 ifeq ($(TOP_ECO),vt)
 TOP_ECO_TCL := flow/texel_cache/eco.tcl
 else ifeq ($(TOP_ECO),routed)
-TOP_ECO_TCL := flow/texel_cache/routed_eco.tcl flow/texel_cache/eco_steps.tcl flow/texel_cache/global_route_layers.tcl
+TOP_ECO_TCL := flow/texel_cache/routed_eco.tcl flow/texel_cache/eco_steps.tcl flow/texel_cache/global_route_layers.tcl \
+               flow/texel_cache/bank_edges.tcl
 else
 $(error TOP_ECO is vt or routed, not $(TOP_ECO))
 endif
@@ -94,7 +95,7 @@ $(TOP_DIR)/place.inputs: $(TOP_DIR)/global_place.inputs flow/texel_cache/place.t
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.inputs flow/texel_cache/cts.tcl flow/texel_cache/wire_rc.tcl flow/texel_cache/pins.tcl FORCE
 	$(call top_stamp)
 $(TOP_DIR)/global_route.inputs: $(TOP_DIR)/cts.inputs flow/texel_cache/global_route.tcl flow/texel_cache/global_route_layers.tcl \
-                                flow/texel_cache/overflow.tcl FORCE
+                                flow/texel_cache/overflow.tcl flow/texel_cache/bank_edges.tcl FORCE
 	$(call top_stamp)
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/global_route.inputs flow/texel_cache/route.tcl FORCE
 	$(call top_stamp)

@@ -21,6 +21,14 @@ file mkdir $report_dir
 # LAYERS
 source $::env(FLOW_DIR)/texel_cache/global_route_layers.tcl
 
+# BANK EDGE STRIPS
+# Obstructed before the first repair and route, so that the router counts only the tracks outside the
+# banks' outlines (bank_edges.tcl).
+source $::env(FLOW_DIR)/texel_cache/bank_edges.tcl
+if {![bank_edges_blocked $block]} {
+    block_bank_edges $block
+}
+
 # REPAIR BEFORE GLOBAL ROUTE
 # The first routed top had no repair after the tree's, and sign-off found 638 pins over the slew
 # limit, most at the fill pins, whose wires cross a north bank and the channel. Repair after global
