@@ -405,6 +405,10 @@ Every cut is within its budget. The north strip was over it until the fill regis
 
 A cut count sees neither the density of pins along a bank edge nor the wires that turn into a channel from a column, which count only loosely, so the check bounds the traffic through a region and not its congestion. Congestion is judged by a global route of the placed database with the route stage's layers and reserves (``make top-placement-route``). With every cut but the north strip's within budget, the placement of commit 28d80da still left 167 congested gcells, 61 in the central channel between x = 180 and 208 um, where the west banks' pending and read command pins meet the vertical channel, and 93 over the banks' edges beside them. The fill register under its pins (commit f2eee4d) took the north strip's 13 away and left 123, and the east banks' lookups along the south strip (commit a609fad) left 13, all over the banks' corners at the north strip.
 
+The bank's abstract obstructs M1 to M6 from x = 1.08 to 174.15 um of its 175.23 um, the span of its rows, and its M6 supply pins end there too, so a strip of 1.08 um inside its west and east edges carries no obstruction. The routers took those strips for free tracks beside the banks, and the first detailed route of an R18 top left about 120 markers, nearly all M6 shorts between fill wires and a bank at those edges. The top obstructs both strips of each bank on M1 to M6 before its global route, and the routed ECO does the same on a route from before that change. No bank pin lies in a strip.
+
+``fill_valid`` enables the fill register's clock gate, whose copies the tree spreads along the register above the west banks. Its pin sits on the north edge at the middle of the fill register, placed before the fill data ports, with the gate's enable logic held just below the register there.
+
 The first top floorplan had strips of 30 and 20 um and a west column of 6 um (430.9 x 241.7 um). Its global route overflowed, and left to wire length the placer filled the central channel with the miss arbiter, the result queues, the FIFO write selects and the west end of the output queue. The strips were therefore widened, and during global placement the registers of each unit are held in the region that the table gives, so that their logic follows them (runs/top_a0_floorplan.rst).
 
 The three 2:1 stages of the output crossbar are logic between registers, so holding the registers did not place them. Mapped flat, synthesis folded the east column's select into both strip stages, and the placer put all three stages in the east mouth of the central channel, between the strips and the output queue. The texels of both strips then ran over the east banks on M7 to that mouth, and the merged texels ran on from there over the banks and along the channel. Each stage is therefore mapped as a module of its own and flattened after mapping, and during global placement its fan-in cone is held in its region: the north stage in the north strip above the east bank, the south stage in the south strip, and the last stage in the east column beside the output queue (runs/top_a0_crossbar.rst). Within a strip each bit's cells are held over that bit's texel pin of the bank below, in pin order, so that the 32 muxes of a lane sit together and the lane's select register sits at their centre. Held in the database's name order on a plain grid, a lane spread over the whole stage, and each select bit needed a 300 um wire. In the east column the last stage, the queue entries and the texel register of each bit share one row, in the order of the ``tex_data`` and ``tex_sideband`` pins, so that each arriving bit reaches its loads on a short wire.
