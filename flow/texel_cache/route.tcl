@@ -96,7 +96,14 @@ if {$congested <= 100} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
-    set congested [report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt]
+    # The incremental router may not write its congestion report even where gcells overflow (it
+    # warned GRT-0115 and wrote none on commit 45850e8), so a missing report is not read as no
+    # congestion: the count before the repair stands, and detailed routing is planned from it.
+    if {[file exists $report_dir/route_congestion_repair.rpt]} {
+        set congested [expr {max($congested, [report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt])}]
+    } else {
+        puts "global route after repair: no congestion report written; the $congested congested gcells before the repair stand"
+    }
     estimate_parasitics -global_routing
     puts "global route after repair:"
     report_worst_slack -max -digits 1
