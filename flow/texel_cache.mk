@@ -30,7 +30,7 @@ endif
 TOP_ENV := FLOW_DIR=flow BUILD_DIR=$(TOP_DIR) LIB_DIR=$(BANK_LIB) BANK_VIEW_DIR=$(TOP_VIEWS) SDC_FILE=$(TOP_SDC)
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-route top-eco top-final top-early top-signoff \
+.PHONY: top-synth bank-views top-floorplan top-pdn top-gpl top-place top-cts top-global-route top-route top-eco top-final top-early top-signoff \
         bump-sources layout-pictures placed-picture congestion-picture top-unit-cells top-placement-route
 
 top-synth:     $(TOP_DIR)/synth.v
@@ -40,6 +40,7 @@ top-pdn:       $(TOP_DIR)/pdn.odb
 top-gpl:       $(TOP_DIR)/global_place.odb
 top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
 top-route:     $(TOP_DIR)/route.odb
 top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final.gds
@@ -92,8 +93,10 @@ $(TOP_DIR)/place.inputs: $(TOP_DIR)/global_place.inputs flow/texel_cache/place.t
 	$(call top_stamp)
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.inputs flow/texel_cache/cts.tcl flow/texel_cache/wire_rc.tcl flow/texel_cache/pins.tcl FORCE
 	$(call top_stamp)
-$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.inputs flow/texel_cache/route.tcl flow/texel_cache/global_route_layers.tcl \
-                         flow/texel_cache/overflow.tcl FORCE
+$(TOP_DIR)/global_route.inputs: $(TOP_DIR)/cts.inputs flow/texel_cache/global_route.tcl flow/texel_cache/global_route_layers.tcl \
+                                flow/texel_cache/overflow.tcl FORCE
+	$(call top_stamp)
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/global_route.inputs flow/texel_cache/route.tcl FORCE
 	$(call top_stamp)
 $(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.inputs $(TOP_ECO_TCL) FORCE
 	$(call top_stamp)
@@ -130,7 +133,8 @@ $(TOP_DIR)/pdn.odb:          $(TOP_DIR)/pdn.inputs $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.inputs $(TOP_DIR)/scan.odb
 $(TOP_DIR)/place.odb:        $(TOP_DIR)/place.inputs $(TOP_DIR)/global_place.odb
 $(TOP_DIR)/cts.odb:          $(TOP_DIR)/cts.inputs $(TOP_DIR)/place.odb
-$(TOP_DIR)/route.odb:        $(TOP_DIR)/route.inputs $(TOP_DIR)/cts.odb
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.inputs $(TOP_DIR)/cts.odb
+$(TOP_DIR)/route.odb:        $(TOP_DIR)/route.inputs $(TOP_DIR)/global_route.odb
 
 # The flop swap is the bank's, run on the top's database.
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.inputs $(TOP_DIR)/pdn.odb

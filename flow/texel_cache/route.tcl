@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/strict_sdc.tcl
 foreach corner $flow_corners {
     read_liberty -corner $corner $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib
 }
-read_db $::env(BUILD_DIR)/cts.odb
+read_db $::env(BUILD_DIR)/global_route.odb
 source $::env(FLOW_DIR)/common/parasitics.tcl
 source $::env(FLOW_DIR)/texel_cache/wire_rc.tcl
 set ::clock_tree_built 1
@@ -18,101 +18,20 @@ set block [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
-# LAYERS
-source $::env(FLOW_DIR)/texel_cache/global_route_layers.tcl
-
-# REPAIR BEFORE GLOBAL ROUTE
-# The first routed top had no repair after the tree's, and sign-off found 638 pins over the slew
-# limit, most at the fill pins, whose wires cross a north bank and the channel. Repair after global
-# route did not finish its first pass over the 46,326 nets in 25 minutes, since each buffer it adds
-# is routed again. Slew and capacitance are therefore repaired here on the placement estimate, with
-# margins for the routed wires coming out longer than the estimate, and setup and hold after them.
-estimate_parasitics -placement
-puts "route: before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
-    puts "route: hold repair stopped: $message"
-}
-detailed_placement
-global_connect
-check_placement -verbose
-require_supply_nets
-estimate_parasitics -placement
-puts "route: after repair, placement estimate"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# GLOBAL ROUTE
-# With the crossbar stages in their regions, the first route's overflow (62,995) is mostly wires of
-# the north strip and the fills over the north banks that the first pattern routes stack in too few
-# gcells. Ten extra iterations took it to 539 in 9 minutes on the placed database, so the router
-# gets ten. Whatever is left is reported by region.
-# After the tree, the router met overflow it could not clear and took the non-default rule off one
-# clock root net at a time, starting its iterations again after each: 47 iterations in 40 minutes.
-# The tree's root nets therefore lose their double spacing before global routing.
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "global route: non-default rule taken off $ndr_nets clock nets"
-file delete -force $report_dir/route_congestion.rpt $report_dir/route_congestion_repair.rpt
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt -verbose
-
-# OVERFLOW BY REGION
+# CONGESTION OF THE GLOBAL ROUTE
+# The number of detailed passes follows the congested gcells that the global route stage reported,
+# read again from its congestion reports: the route before its repair, and after it where the
+# incremental router wrote one (a route with no congested gcell has no report). Without the stage's
+# overflow summary there is no count, and the stage stops.
 source $::env(FLOW_DIR)/texel_cache/overflow.tcl
-# The stage goes on with any overflow left, so that the detailed router and sign-off report on it.
-set congested [report_overflow $report_dir/route_congestion.rpt $report_dir/route_overflow.rpt]
-
-# TIMING AFTER GLOBAL ROUTE
-# No repair here (see above); the figures show what the routed wires add to the estimate.
-estimate_parasitics -global_routing
-puts "global route:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_grt_drv.rpt
-
-# REPAIR ON THE GLOBAL ROUTE
-# The placement estimate and the global route disagree on some paths by 100 ps or more: on commit
-# f2eee4d, l2req_ready into the landing buffers met setup after the tree's repair and read -123.6 ps
-# on the global route, whose parasitics put the landing buffers' clock 230 ps before the ports' mean.
-# On a route with few congested gcells, setup and hold are therefore repaired once more on the
-# global route's parasitics, and the nets that the repair changes are routed again incrementally.
-# On a congested route the incremental router can take hours, so the repair is skipped there.
-if {$congested <= 100} {
-    global_route -start_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100 -setup_margin 5
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
-        puts "global route repair: hold repair stopped: $message"
-    }
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
-    # The incremental router may not write its congestion report even where gcells overflow (it
-    # warned GRT-0115 and wrote none on commit 45850e8), so a missing report is not read as no
-    # congestion: the count before the repair stands, and detailed routing is planned from it.
-    if {[file exists $report_dir/route_congestion_repair.rpt]} {
-        set congested [expr {max($congested, [report_overflow $report_dir/route_congestion_repair.rpt $report_dir/route_overflow_repair.rpt])}]
-    } else {
-        puts "global route after repair: no congestion report written; the $congested congested gcells before the repair stand"
-    }
-    estimate_parasitics -global_routing
-    puts "global route after repair:"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
-    global_connect
-    require_supply_nets
-} else {
-    puts "global route repair: skipped, $congested congested gcells"
+set first_report $report_dir/route_congestion.rpt
+set repair_report $report_dir/route_congestion_repair.rpt
+if {![file exists $report_dir/route_overflow.rpt]} {
+    error "route: the global route stage's overflow summary is missing; no congestion count to plan from"
+}
+set congested [report_overflow $first_report $report_dir/route_overflow_drt.rpt]
+if {[file exists $repair_report]} {
+    set congested [expr {max($congested, [report_overflow $repair_report $report_dir/route_overflow_drt_repair.rpt])}]
 }
 
 # DETAILED ROUTE
@@ -124,8 +43,6 @@ if {$congested <= 100} {
 # (323 congested gcells) the markers still fell by a quarter from the fourth pass to the fifth
 # (962 to 714), and the later passes take about 10 minutes each against 50 for the first two. The
 # database is written with any markers left, since sign-off's routing and DRC checks judge the result.
-# The global route is saved first, so that detailed routing can be started again from it.
-write_db $::env(BUILD_DIR)/global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set last_pass [expr {$congested <= 100 ? 40 : ($congested <= 400 ? 11 : ($congested <= 1000 ? 4 : 1))}]
 puts "detailed route: passes 0 to $last_pass after $congested congested gcells"
