@@ -22,7 +22,8 @@ TOP_ECO ?= vt
 ifeq ($(TOP_ECO),vt)
 TOP_ECO_TCL := flow/texel_cache/eco.tcl
 else ifeq ($(TOP_ECO),routed)
-TOP_ECO_TCL := flow/texel_cache/routed_eco.tcl flow/texel_cache/eco_steps.tcl flow/texel_cache/global_route_layers.tcl
+TOP_ECO_TCL := flow/texel_cache/routed_eco.tcl flow/texel_cache/eco_steps.tcl flow/texel_cache/global_route_layers.tcl \
+               flow/texel_cache/bank_edges.tcl
 else
 $(error TOP_ECO is vt or routed, not $(TOP_ECO))
 endif

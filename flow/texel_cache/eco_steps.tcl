@@ -289,3 +289,24 @@ proc count_markers {report_file} {
     }
     return $markers
 }
+
+# NETS AT THE ROUTER'S MARKERS
+# The signal nets that a detailed route report names as the sources of its markers. The supply nets
+# and instances that it also names are left out.
+proc marker_nets {block report_file} {
+    set nets {}
+    if {![file exists $report_file]} {
+        return $nets
+    }
+    set handle [open $report_file]
+    foreach line [split [read $handle] \n] {
+        if {![string match "*srcs:*" $line]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets $name $net
+        }
+    }
+    close $handle
+    return [dict values $nets]
+}

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/strict_sdc.tcl
 source $::env(FLOW_DIR)/texel_cache/eco_steps.tcl
+source $::env(FLOW_DIR)/texel_cache/bank_edges.tcl
 foreach corner $flow_corners {
     read_liberty -corner $corner $::env(BANK_VIEW_DIR)/texel_bank_$corner.lib
 }
@@ -92,6 +93,22 @@ set changes [eco_changes $block $start_insts eco]
 # WIRES OF CHANGED NETS
 set destroyed [destroy_changed_wires $block $start_insts $start_nets]
 puts "eco: wires of $destroyed nets removed for rerouting"
+
+# BANK EDGE STRIPS
+# A route from before the strips were obstructed has wires in them (see bank_edges.tcl). The strips
+# are obstructed here, and the nets that the route stage's markers name lose their wires, so that the
+# router lays them again outside the strips.
+if {![bank_edges_blocked $block]} {
+    block_bank_edges $block
+}
+set marked 0
+foreach net [marker_nets $block $report_dir/route_drc.rpt] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr marked
+    }
+}
+puts "eco: wires of $marked more nets at the route stage's markers removed for rerouting"
 global_route -end_incremental -congestion_report_file $report_dir/eco_route_congestion.rpt -allow_congestion -verbose
 
 # DETAILED ROUTE
