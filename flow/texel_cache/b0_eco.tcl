@@ -39,11 +39,9 @@ lassign [slvt_count $block] cells slvt
 puts "b0 eco: SLVT on $slvt of $cells cells at the start"
 set held [hold_clock_tree $block]
 
-# INCREMENTAL GLOBAL ROUTE
-# The route stage's layers and reserves, with M8 open to the router but without tracks. It starts
-# before the first edit, so that the router records every net that the repairs touch.
+# GLOBAL ROUTE LAYERS
+# The route stage's layers and reserves, with M8 open to the router but without tracks.
 source $::env(FLOW_DIR)/texel_cache/global_route_layers.tcl
-global_route -start_incremental
 
 # TRANSITION
 # The data limit is now 150 ps. A0's routed nets carry no estimate error, so a 10% margin is enough
@@ -107,7 +105,11 @@ if {[dict get $changes added_share] > 3.0} {
 # WIRES OF CHANGED NETS
 set destroyed [destroy_changed_wires $block $start_insts $start_nets]
 puts "b0 eco: wires of $destroyed nets removed for rerouting"
-global_route -end_incremental -congestion_report_file $report_dir/b0_route_congestion.rpt -allow_congestion -verbose
+# The whole design is routed globally again, which gives guides to the nets without wires; the
+# detailed router keeps the wires that are left and routes only those nets. An incremental global
+# route around the repairs stopped with GRT-0228 (an edge usage of 65534) in the global route stage
+# on the tree of commit 83421ba, so it is not used here.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report_dir/b0_route_congestion.rpt -verbose
 
 # DETAILED ROUTE
 # The detailed router refuses its own layer options, so M8 is taken back before it runs.
