@@ -117,3 +117,10 @@ top_a0_wires,11e90af,texel_cache,cts,-199.1,-19862.6,2.3,,,,,"gate with a port e
 top_a0_wires,45850e8,texel_cache,global_route,-80.2,-1501.0,-18.8,46,,,,"tree of commit 11e90af; 46 congested gcells, all over the banks (overflow 54); 61 failing endpoints, worst fill_valid into the fill register's gate; after the setup and hold repair on the global route's parasitics setup -80.2 ps, hold +4.8 ps, TNS -1.6 ns; stopped at the start of detailed routing"
 top_a0_wires,a82c8b7,texel_cache,cts,-230.2,-35981.2,2.3,,,,,"early port registers behind 74 delay buffers (301 clock pins): 22 of 1559 port registers over 40 ps from their mean, against 322 on commit 11e90af; 6888 hold buffers (6.1%); skew 169.8 ps"
 top_a0_wires,a82c8b7,texel_cache,global_route,-89.2,-3584.8,-18.1,44,,,,"44 congested gcells, all over the banks; before the repair on the global route's parasitics"
+top_a0_r18_routed,130ffdd,texel_cache,route,-93.7,-4389.6,-4.4,46,35,,,"detailed route from the global route of commit 45850e8 (tree of commit 11e90af), passes 0 to 40, 15837 markers after pass 0; the 35 left are M6 shorts at the banks' edge strips; 9348 s on 10 threads"
+top_a0_r18_routed,ac0c38c,texel_cache,eco,-93.7,-3946.3,-4.4,,,60834,,"Vt ECO: 690 cells to SLVT (6.5%); figures from the finish stage's extraction"
+top_a0_r18_routed,ac0c38c,texel_cache,signoff,-57.2,-1196.0,-4.4,,35,60834,9110.9,"sign-off without drc and RTL groups: setup -57.2 ps at SS (fill_valid into the fill gate), hold -4.4 ps SS / -2.2 ps FF, 626 slew pins (fill_data 0.638 ns), 1 LVS short, port skew 108.6 ps, clock slew 85.4 ps at TT; crossings entry u_bank*.pending unmatched"
+top_a0_r18_routed,ac0c38c,texel_cache,routed_eco,-104.4,-6213.1,4.1,,,,,"routed ECO on the same route: slew 626 to 0, hold to +4.1 ps, setup repair -93.7 to -104.4 ps, 640 cells added (1.05%), largest move 5.9 um; whole global route after the repairs made the detailed router reroute every net (16237 markers after pass 0); killed by the out-of-memory killer at 27.8 GB"
+top_a0_r18_routed,83421ba,texel_cache,cts,-223.2,-13065.8,0.2,,,,,"fill_valid pin at the middle of the fill register (moved from 262.4 to 88.7 um)"
+top_a0_r18_routed,a2af60f,texel_cache,global_route,-53.9,-1410.7,-12.9,91,,,,"tree of commit 83421ba, banks' edge strips obstructed; 67 congested gcells and -97.4 ps before the repair on the global route's parasitics, 91 and -53.9 ps after it and a second global route; worst the landing buffers' gate enables; first attempt with the flow of 83421ba stopped with GRT-0228 (61 gcells, -93.6 ps)"
+top_a0_r18_routed,ac0c38c,texel_cache,flat_timing,-28.3,,-55.4,,,,,"func SS: top own setup -28.3 ps and hold -14.9 ps; bank own +16.1 ps setup and +18.4 ps hold in all four placements (+5.0 ps hold at FF); bank outputs hold down to -55.4 ps (u_bank1) at SS and -37.7 ps at FF; shift hold -16.3 ps at FF"

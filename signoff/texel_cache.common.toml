@@ -42,7 +42,3 @@ from = ["hit_snapshot", "miss_snapshot"]
 to = ["u_ring_node.hit_copy", "u_ring_node.miss_copy"]
 reason = "the core holds its counter snapshot while it acknowledges, and the ring node loads its copy only on the synchronised acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.pending"]
-reason = "the 16 pending bits of way 3 are tied low inside the bank at 48 tag entries, so the bank's timing view gives them no clock arc; the other 48 bits are timed from clk"
