@@ -16,6 +16,19 @@ The specification is in `doc/plan.rst` (structure, pipeline, floorplan, clocks, 
 
 The design is **not signed off**. The bank is signed off in A0 and B0; the top is not. The figures below name the run and commit that gave them.
 
+**The routed R18 top** (run record *Top level A0: the R18 top routed*, `runs/top_a0_r18_routed.rst`). The global route of the tree of commit 11e90af (flow of commit 45850e8) was detail-routed by the route stage of commit 130ffdd in 40 passes on 10 threads (9,348 s): 15,837 markers after the first pass, 35 after the last, all M6 shorts at the 1.08 um strips inside the banks' side edges, which commit a2af60f now obstructs. After the Vt ECO (690 cells to SLVT, 6.5%) and the finish stage of commit ac0c38c, `signoff` on every group but the DRC deck and the RTL groups gives:
+
+| group | result |
+|---|---|
+| size, structure, design, equiv, rtl, gatesim, placement, grid, macros, parasitics, corners, exceptions, constrained, sdc, power, crossings | pass (crossings after the static entry for `u_bank*.pending`, which matched nothing after R18, was removed) |
+| slack | setup -57.2 ps at SS on 52 endpoints (`fill_valid` into the fill register's gate), hold -4.4 ps at SS and -2.2 ps at FF; TT, FF setup and outputs pass |
+| electrical | 626 pins over 200 ps at SS, worst `u_bank1/fill_data[446]` 0.638 ns (fill wires over the north banks) |
+| lvs | 1 short, VDD to VSS to two fill nets at a bank edge strip |
+| clocks | port-register skew 108.6 ps at SS against 47.2 ps; clock slew 85.4 ps at TT against 60 ps |
+| routing, ir, levels, goals | no verdict: the machine that ran them was shut down, and the build's databases were lost with it |
+
+The project's size check passes (utilisation 51.4%, SLVT 6.5%, hold buffers 6.3% of cell area, 60,834 cells), scan shift passes through all 62 chains (23,086 flops, longest 439), and flat timing fails on the top's wires (top's own paths -28.3 ps setup and -14.9 ps hold at SS; bank outputs into the top's registers down to -55.4 ps hold at SS), while the bank's own paths pass in all four placements. The routed ECO on the same route cleared all 626 slew pins and took hold to +4.1 ps, but made setup worse (-93.7 to -104.4 ps, not traced) and was stopped by the out-of-memory killer in its detailed route. The next placement (fill_valid's pin at the middle of the fill register, commit 83421ba, banks' edge strips obstructed, commit a2af60f) reads -53.9 ps on its global route after the repair, worst the miss landing buffers' gate enables, and has not been detail-routed.
+
 **Wires out of the central channel** (flow only, on the RTL freeze of commit 78caa2b; run record *Top level A0: wires out of the central channel*, `runs/top_a0_wires.rst`). The R18 top's global route had 1,395 congested gcells where the west banks' pending and read command pins meet the vertical channel. The flow now runs the west banks' pending wires down the vertical channel and along the south strip to their copy, and the east banks' lookups along the south strip from the west column, each wire held by buffers at its turns during global placement; it holds each fill register bit under its bank pin with its port above it, the output queue's gates at `tex_ready`, and the scan ports at their chains' ends. `make top-placement-route`, a global route of the placed database, judges a placement in about 15 minutes:
 
 | placement (commit) | congested gcells on a global route before the tree | channel cuts |
@@ -61,11 +74,12 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its best routed database is that of commit d41e691, before R18, which misses setup by 171.4 ps and hold by 72.9 ps at sign-off and has 714 router markers, 17 LVS shorts and 805 pins over the transition limit at the fill wires. The R18 top has been built through its global route only.
-- Remaining setup families: on the global route of the tree of commit f2eee4d every miss starts at an input port (`l2req_ready` into the landing buffers -123.6 ps, `fill_valid` into the fill register's gate -120.4 ps, `u_bank1`'s miss tags into `l2req_addr` -118.8 ps, `tex_ready` -45.9 ps, `req_valid` -42.8 ps), because the tree clocks those registers and gates 100 to 336 ps before the ports' mean arrival. The fixes of commits 11e90af, a82c8b7 and 45850e8 are being judged (see the status above). The fill inputs take most of the hold buffers since the fill register sits under its ports (8,239 on the tree of commit a609fad, 5,673 with the gate copies of commit 11e90af).
-- The routed ECO stage (`TOP_ECO=routed`) ran on a routed top for the first time, after two fixes to its steps: hold went from -85.5 to +4.0 ps and setup from -358.7 to -256.0 ps, with 4.15% of the cells added and cells moved up to 7.6 um, and its incremental route did not finish. The top's B0 (`make top-b0`, its sign-off configuration and checks) has not run on a top.
-- Release 1.0 (`make signoff` from a clean clone, now with the top's B0 and the views) has not run.
-- The clock non-default rule stays off the trunks. The global route now has few congested gcells (81 on commit f2eee4d), so it can be tried again.
+- The top is not signed off. Its best routed database is the routed R18 top above (run record *Top level A0: the R18 top routed*): setup -57.2 ps and hold -4.4 ps at SS, 626 slew pins at the fill wires, 1 LVS short and 35 router markers at the banks' edge strips, port-register skew 108.6 ps and clock slew 85.4 ps at TT; routing, IR, levels and goals have no verdict on it, and the DRC deck was not run. Its databases were lost when the machine was shut down.
+- Setup: the worst endpoints are clock gate enables fed by input ports (`fill_valid`, and on the placement of commit 83421ba the miss landing buffers' gates fed by `l2req_ready` and the banks' miss valid), which the tree clocks ahead of the port registers' mean arrival.
+- Flat timing: the bank outputs into the top's registers read up to 55.4 ps short of hold flat, where sign-off through the banks' views reads -4.4 ps at worst; the difference is not traced.
+- The routed ECO stage (`TOP_ECO=routed`) clears the slew and hold misses on a routed top but has no routed result: its setup repair made setup worse, and its detailed route was stopped by the out-of-memory killer beside a sign-off run. The top's B0 (`make top-b0`, its sign-off configuration and checks) has not run on a top.
+- Release 1.0 (`make signoff` from a clean clone, with the top's B0 and the views) has not run.
+- The clock non-default rule stays off the trunks.
 
 ## Targets and results
 
@@ -76,18 +90,18 @@ Open:
 | line and branch coverage | 90% | 100% and 100% at both levels | signoff coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bank 29 and 19, top 28 and 17 (commit 78caa2b) | signoff mutants |
 | bank cells | about 26,000 | 30,672 after synthesis, 37,584 routed with the tree, port and hold buffers (release run of commit b533f89), 37,768 in B0 | bank sign-off and size check |
-| top's own cells | about 19,000 (first estimated at 12,000) | 22,420 after synthesis with the R18 registers (commit 78caa2b; 19,035 before); 51,322 routed on commit d41e691, of which 27,758 repair, 2,896 hold and 1,044 clock tree cells | top size check, synthesis |
-| setup at SS, 943 ps with 30 ps uncertainty | met | bank +14.1 ps (development build of commit ef44fcb); top -171.4 ps at sign-off on the routed top of commit d41e691 (-510.2 ps in the release run of commit b533f89); R18: -338.1 ps after the tree and -129.5 ps on the global route of commit 4f30de1 | sign-off slack, tree and route logs |
-| hold at SS and FF, 5 ps uncertainty (A0) | met | bank +7.0 ps at FF (development build of commit ef44fcb), +5.0 ps at FF in flat timing in all four placements; top -72.9 ps at SS and -67.7 ps at FF at sign-off on the routed top of commit d41e691, +4.0 ps after the routed ECO's hold repair on the same top | sign-off slack, flat timing, ECO log |
-| data and clock transition | 200 ps and 100 ps | bank: met; top: 805 data pins over at SS, worst 0.98 ns at the banks' fill pins (routed top of commit d41e691); R18 trees: 126.3 ps at the sideband RAM's read clock on commit 4f30de1, worst register clock pin 81.8 ps on commit 11e90af | sign-off electrical, tree log |
-| SLVT share | at most 25% per level | bank 6.1% in A0 and B0, top 20.0% after its Vt ECO (routed top of commit d41e691) | size check on final.odb |
-| hold buffers | under 10% of cell area after B0 | bank 8.3% in B0 (development build of commit ef44fcb), top 2.7% on the routed top of commit d41e691, 3.4% after the R18 tree of commit 4f30de1, 7.3% on that of commit a609fad and 5.1% on that of commit 11e90af, whose fill register sits under its ports | size check on final.odb, tree log |
+| top's own cells | about 19,000 (first estimated at 12,000) | 22,420 after synthesis with the R18 registers (commit 78caa2b; 19,035 before); 60,834 routed on the routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c): 14,375 logic, 7,578 registers, 27,541 repair, 7,923 hold, 1,642 clock tree, 1,325 scan buffers, 142 clock gates, 308 ties, with 10,436 taps apart | top size check, synthesis |
+| setup at SS, 943 ps with 30 ps uncertainty | met | bank +14.1 ps (development build of commit ef44fcb); top -57.2 ps at sign-off on the routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c) (-171.4 ps on the routed top of commit d41e691, -510.2 ps in the release run of commit b533f89); -53.9 ps on the global route of the placement of commit 83421ba | sign-off slack, route logs |
+| hold at SS and FF, 5 ps uncertainty (A0) | met | bank +7.0 ps at FF (development build of commit ef44fcb), +5.0 ps at FF in flat timing in all four placements; top -4.4 ps at SS and -2.2 ps at FF at sign-off on the routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c), +4.1 ps after the routed ECO's hold repair on the same route (not routed); flat timing reads the bank outputs into the top down to -55.4 ps at SS | sign-off slack, flat timing, ECO log |
+| data and clock transition | 200 ps and 100 ps | bank: met; top: 626 data pins over at SS, worst 0.638 ns at the banks' fill pins, all cleared by the routed ECO's repair (not routed), and clock slew 85.4 ps at TT against the 60 ps sign-off bound (routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c)) | sign-off electrical and clocks, ECO log |
+| SLVT share | at most 25% per level | bank 6.1% in A0 and B0, top 6.5% after its Vt ECO (routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c)) | size check on final.odb |
+| hold buffers | under 10% of cell area after B0 | bank 8.3% in B0 (development build of commit ef44fcb), top 6.3% in A0 (routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c)) | size check on final.odb |
 | bank outline and utilisation | about 2:1, 50% | 175.23 x 88.56 um (1.98:1), 51.6% routed in A0 and 51.8% in B0 (release run of commit b533f89) | size check |
-| top outline and channels | about 1.8:1, channels at most 12 um | 506.5 x 281.3 um (1.80:1), channels 11.88 and 11.83 um, 50.5% utilisation (routed top of commit d41e691); every channel cut within 60% on the placement of commit a609fad (north strip 59.2%) | top floorplan, size check, channel cut check |
-| scan chains | at most 500 flops | bank 11 chains; top 57 chains through the banks (21,000 flops, longest 448), all shifted through on the routed top of commit d41e691; with R18 the top has 62 chains (7,578 of its own flops in 18 chains) | make check-scan-bank, check-scan-top, bank-b0-checks |
-| routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no marker (development build of commit ef44fcb); top on M2 to M7 with 714 router markers after five passes on a global route with 323 congested gcells (commit d41e691); R18: 1,395 congested gcells on the global route of commit 4f30de1, 81 on that of commit f2eee4d, and 13 on a global route of the placement of commit a609fad before the tree; not yet detail-routed | sign-off routing, route logs, `make top-placement-route` |
-| static IR drop | 1.0% bank, 2.0% top | bank 0.35% in A0 (development build of commit ef44fcb) and in A0 and B0 (release run of commit b533f89); top 1.76% on VDD and 1.74% on VSS at 170 mW, the banks counted at their own power, on the routed top of commit d41e691 | sign-off ir |
-| B0 ECO | hold uncertainty 10 ps, data transition 150 ps; at most 3% added, no move over 1 um | bank: hold +3.5 ps at FF, setup +13.5 ps, 0.95% added, largest move 0.27 um, SIGNOFF PASS (development build of commit ef44fcb); top: scripts written, not run, since the routed A0 top misses setup and hold | bank B0 sign-off and size check |
+| top outline and channels | about 1.8:1, channels at most 12 um | 506.5 x 281.3 um (1.80:1), channels 11.88 and 11.83 um, 51.4% utilisation (routed R18 top of commit ac0c38c); every channel cut within 60% on the placement of commit a609fad (north strip 59.2%) | top floorplan, size check, channel cut check |
+| scan chains | at most 500 flops | bank 11 chains; top 62 chains through the banks (23,086 flops, longest 439), all shifted through on the routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c) | make check-scan-bank, check-scan-top, bank-b0-checks |
+| routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no marker (development build of commit ef44fcb); top on M2 to M7 with 35 router markers after 40 passes, all M6 shorts at the banks' edge strips (routed R18 top (route of commit 130ffdd, Vt ECO and finish of commit ac0c38c)), which commit a2af60f obstructs (not yet detail-routed) | sign-off routing, route logs |
+| static IR drop | 1.0% bank, 2.0% top | bank 0.35% in A0 (development build of commit ef44fcb) and in A0 and B0 (release run of commit b533f89); top 1.76% on VDD and 1.74% on VSS at 170 mW on the routed top of commit d41e691; no verdict on the routed R18 top | sign-off ir |
+| B0 ECO | hold uncertainty 10 ps, data transition 150 ps; at most 3% added, no move over 1 um | bank: hold +3.5 ps at FF, setup +13.5 ps, 0.95% added, largest move 0.27 um, SIGNOFF PASS (development build of commit ef44fcb); top: scripts written, not run, since no routed A0 top meets A0 setup and hold | bank B0 sign-off and size check |
 
 Timing and power figures that rest on the RAMs come from their typical-only Liberty views and are estimates.
 
