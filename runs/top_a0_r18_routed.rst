@@ -125,6 +125,23 @@ The placement and tree of commit 83421ba (4 threads; tree -223.2 ps against -230
 
 ``fill_valid`` no longer leads: the worst endpoints before and after the setup repair are the miss landing buffers' clock gate enables (``u_miss_arbiter.g_landing[1].u_landing.g_entry[1]``, -97.4 to -69.8 ps), fed by ``l2req_ready`` and the banks' miss valid. With the strips obstructed the global route counts 6 to 30 more congested gcells over the banks, where the routers had used the strips before. Its global route is saved, and it was not detail-routed in this session.
 
+Rebuild on commit 65171e0
+=========================
+
+The machine was shut down with every build of this record in it, so the bank and the top were built again from the committed files of commit 65171e0 (``build/`` empty).
+
+- ``make bank-final`` (8 threads) and ``make bank-signoff`` (4 jobs): ``SIGNOFF PASS texel_bank`` with 28 checks, setup +14.1 ps at SS, hold +7.0 ps at FF, 26.18 mW, the same figures as the development build of commit ef44fcb, since no bank input has changed since.
+- ``make top-global-route`` (8 threads): synthesis 22,420 cells; the tree stage took 1,910 s and read setup -223.2 ps, hold +0.2 ps, TNS -13.07 ns, 6,842 hold buffers (6.0%), 22 of 1,558 port registers over 40 ps from their mean after 276 clock pins were moved behind 85 delay buffers; the same tree figures as the 4-thread build of commit 83421ba above. The global route stage took 5,142 s and did not repeat the 4-thread figures::
+
+      placement estimate after the stage's repair:  setup -133.3 ps, hold +5.2 ps
+      global route, 65 congested gcells (all over the banks):
+                                                    setup -87.6 ps, hold -34.7 ps, TNS -1.85 ns
+      repair on its parasitics: 23 buffers, 58 cells resized, 21 hold buffers (hold -34.7 to -0.2 ps)
+      second global route, 61 congested gcells (central channel 2, over the banks 59):
+                                                    setup -67.0 ps, hold -104.2 ps, TNS -1.89 ns
+
+  The hold repair left -0.2 ps on the first global route's parasitics, and the second global route, which routes every net again, clock nets included, read -104.2 ps. The global route depends on the thread count (67 congested gcells with 4 threads, 65 with 8), and on this route the second pass moved a hold path by over 100 ps. A probe that routes the saved database globally again and reports the worst hold paths was started at the end of the session; its result is not in this record. The top was not detail-routed in this session.
+
 Not done
 ========
 

@@ -70,7 +70,7 @@ Closed:
 - On the routed top of commit d41e691, sign-off's equivalence, RTL match, gate-level simulation and crossing checks pass, which confirms the fixes of commits c021abb and cc4b21f.
 - Hand-off views: `make views` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC for both levels in A0 and B0, and `doc/integration.rst` gives the integrator's notes.
 - The project's own checks: scan shift through every chain, the four-state reset check, size and Vt, flat timing with a table for each bank placement, and the channel cut count, each seen to fail on a broken input.
-- CI (`make ci`) passed 9 of 9 on clean clones of commits 4f3755d and a6dd463 with an empty HOME (about 22 minutes each on 3 threads beside the builds). Later commits change only the run record, a picture and the picture reduction script, which CI does not run.
+- CI (`make ci`) passed 9 of 9 on a clean clone of commit 65171e0 with an empty HOME (about 22 minutes on 3 threads beside the builds), as on commits 4f3755d and a6dd463 before it. Later commits change only the README, run records and the sign-off figures, which CI does not run.
 
 Open:
 
