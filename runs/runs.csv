@@ -126,4 +126,4 @@ top_a0_r18_routed,a2af60f,texel_cache,global_route,-53.9,-1410.7,-12.9,91,,,,"tr
 top_a0_r18_routed,ac0c38c,texel_cache,flat_timing,-28.3,,-55.4,,,,,"func SS: top own setup -28.3 ps and hold -14.9 ps; bank own +16.1 ps setup and +18.4 ps hold in all four placements (+5.0 ps hold at FF); bank outputs hold down to -55.4 ps (u_bank1) at SS and -37.7 ps at FF; shift hold -16.3 ps at FF"
 top_a0_rebuild,65171e0,texel_bank,signoff,14.1,,7.0,,,,,"bank rebuilt from an empty build folder (8 threads); SIGNOFF PASS texel_bank with 28 checks, 26.18 mW; the figures of the development build of commit ef44fcb"
 top_a0_rebuild,65171e0,texel_cache,cts,-223.2,-13065.4,0.2,,,,,"8 threads; 6842 hold buffers (6.0%); 22 of 1558 port registers over 40 ps from their mean; same figures as the 4-thread tree of commit 83421ba"
-top_a0_rebuild,65171e0,texel_cache,global_route,-67.0,-1890.8,-104.2,61,,,,"8 threads, 5142 s; first global route 65 congested gcells, -87.6 ps setup, -34.7 ps hold; repair took hold to -0.2 ps, and the second global route read -104.2 ps (not traced); not detail-routed"
+top_a0_rebuild,65171e0,texel_cache,global_route,-67.0,-1890.8,-104.2,61,,,,"8 threads, 5142 s; first global route 65 congested gcells, -87.6 ps setup, -34.7 ps hold; repair took hold to -0.2 ps, and the second global route read -104.2 ps in the stage session; the saved database read in a fresh session gives -60.7 ps setup (l2req_ready into the landing gates, clocked 156.5 ps before the ports mean) and -1.1 ps hold; not detail-routed"

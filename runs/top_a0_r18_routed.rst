@@ -140,7 +140,18 @@ The machine was shut down with every build of this record in it, so the bank and
       second global route, 61 congested gcells (central channel 2, over the banks 59):
                                                     setup -67.0 ps, hold -104.2 ps, TNS -1.89 ns
 
-  The hold repair left -0.2 ps on the first global route's parasitics, and the second global route, which routes every net again, clock nets included, read -104.2 ps. The global route depends on the thread count (67 congested gcells with 4 threads, 65 with 8), and on this route the second pass moved a hold path by over 100 ps. A probe that routes the saved database globally again and reports the worst hold paths was started at the end of the session; its result is not in this record. The top was not detail-routed in this session.
+  The hold repair left -0.2 ps on the first global route's parasitics, and the second global route, which routes every net again, clock nets included, read -104.2 ps. The global route depends on the thread count (67 congested gcells with 4 threads, 65 with 8), and on this route the second pass moved a hold path by over 100 ps. A probe that read the saved ``global_route.odb`` in a fresh session (8 threads), routed it globally again with the stage's layers and reported the worst paths on that route's parasitics read setup -60.7 ps and hold -1.1 ps (``u_output.entries[1799]`` into ``tex_data[71]``; the landing buffers into ``l2req_addr`` -0.5 ps). So the -104.2 ps of the stage's own session is not on the saved database; which path it was is not known, since the stage reports only the worst slack. The top was not detail-routed in this session.
+
+The probe's worst setup path traces the remaining setup family. Every one of its five worst endpoints is a miss landing buffer's clock gate enable from ``l2req_ready``::
+
+    clock network delay at the port (the ports' mean)   865.9 ps
+    input external delay                                500.0 ps
+    l2req_ready through 10 cells to the gate's ENA      262.2 ps  (NOR, buffers, AND, NAND, OA211, AO21)
+    clock network delay at the gate (ICGx1 CLK)         709.4 ps  (156.5 ps before the ports' mean)
+    uncertainty 30.0 ps, ICGx1 setup 55.1 ps
+    slack                                               -60.7 ps
+
+The logic is within the port budget (943 - 500 - 30 = 413 ps less the gate's setup leaves 358 ps); the miss is the gate's clock, 156.5 ps ahead of the ports' mean. The tree stage moves early port registers behind delay buffers, but not clock gates whose enables come from ports, and a gate with 40 registers has tree levels below it. The next attempt is for the tree stage to move such gates' clock inputs behind delay buffers as it does the port registers, or to drive each landing entry's 40 registers from one stronger gate with no tree level below it; either is judged at the global route.
 
 Not done
 ========

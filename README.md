@@ -79,7 +79,7 @@ Open:
 - Flat timing: the bank outputs into the top's registers read up to 55.4 ps short of hold flat, where sign-off through the banks' views reads -4.4 ps at worst; the difference is not traced.
 - The routed ECO stage (`TOP_ECO=routed`) clears the slew and hold misses on a routed top but has no routed result: its setup repair made setup worse, and its detailed route was stopped by the out-of-memory killer beside a sign-off run. The top's B0 (`make top-b0`, its sign-off configuration and checks) has not run on a top.
 - Release 1.0 (`make signoff` from a clean clone, with the top's B0 and the views) has not run.
-- The rebuild of commit 65171e0 from an empty build folder (run record *Top level A0: the R18 top routed*, section Rebuild) repeated the bank's sign-off and the top's tree, but its global route stage on 8 threads read hold -104.2 ps after its second global route (-0.2 ps after the repair on the first), with setup -67.0 ps and 61 congested gcells; the cause is not traced and the top was not detail-routed.
+- The rebuild of commit 65171e0 from an empty build folder (run record *Top level A0: the R18 top routed*, section Rebuild) repeated the bank's sign-off and the top's tree, but its global route stage on 8 threads read hold -104.2 ps after its second global route (-0.2 ps after the repair on the first), with setup -67.0 ps and 61 congested gcells; read again in a fresh session the saved database gives setup -60.7 ps and hold -1.1 ps, so that reading is not on the database, and the top was not detail-routed. Its worst setup endpoints are the miss landing buffers' gate enables from `l2req_ready`, whose gates the tree clocks 156.5 ps ahead of the ports' mean; the tree stage moves early port registers behind delay buffers but not such gates.
 - The clock non-default rule stays off the trunks.
 
 ## Targets and results
