@@ -96,7 +96,7 @@ Flat timing
     shift  SS      hold  -2.4                                                      hold u_bank2 -2.1
     shift  FF      hold  -9.5                                                      hold -12.4 (u_bank0), -16.3 (u_bank2)
 
-The bank's own paths pass in all four placements in every mode and corner. The misses are on the top's wires: the paths from the banks' outputs into the top's registers read up to 55.4 ps short of hold flat, where sign-off, which times the banks through their views, reads -4.4 ps at worst. The difference between the two readings of those paths was not traced in this session.
+The bank's own paths pass in all four placements in every mode and corner. The misses are on the top's wires: the paths from the banks' outputs into the top's registers read up to 55.4 ps short of hold flat, where sign-off, which times the banks through their views, reads -4.4 ps at worst. The difference between the two readings of those paths was not traced.
 
 Routed ECO
 ==========
@@ -123,7 +123,7 @@ The placement and tree of commit 83421ba (4 threads; tree -223.2 ps against -230
     after the repair and a second global route, 91 congested gcells (central channel 2, over the banks 89):
                                                   setup -53.9 ps, hold -12.9 ps, TNS -1.41 ns
 
-``fill_valid`` no longer leads: the worst endpoints before and after the setup repair are the miss landing buffers' clock gate enables (``u_miss_arbiter.g_landing[1].u_landing.g_entry[1]``, -97.4 to -69.8 ps), fed by ``l2req_ready`` and the banks' miss valid. With the strips obstructed the global route counts 6 to 30 more congested gcells over the banks, where the routers had used the strips before. Its global route is saved, and it was not detail-routed in this session.
+``fill_valid`` no longer leads: the worst endpoints before and after the setup repair are the miss landing buffers' clock gate enables (``u_miss_arbiter.g_landing[1].u_landing.g_entry[1]``, -97.4 to -69.8 ps), fed by ``l2req_ready`` and the banks' miss valid. With the strips obstructed the global route counts 6 to 30 more congested gcells over the banks, where the routers had used the strips before. Its global route is saved, and it was not detail-routed.
 
 Rebuild on commit 65171e0
 =========================
@@ -140,7 +140,7 @@ The machine was shut down with every build of this record in it, so the bank and
       second global route, 61 congested gcells (central channel 2, over the banks 59):
                                                     setup -67.0 ps, hold -104.2 ps, TNS -1.89 ns
 
-  The hold repair left -0.2 ps on the first global route's parasitics, and the second global route, which routes every net again, clock nets included, read -104.2 ps. The global route depends on the thread count (67 congested gcells with 4 threads, 65 with 8), and on this route the second pass moved a hold path by over 100 ps. A probe that read the saved ``global_route.odb`` in a fresh session (8 threads), routed it globally again with the stage's layers and reported the worst paths on that route's parasitics read setup -60.7 ps and hold -1.1 ps (``u_output.entries[1799]`` into ``tex_data[71]``; the landing buffers into ``l2req_addr`` -0.5 ps). So the -104.2 ps of the stage's own session is not on the saved database; which path it was is not known, since the stage reports only the worst slack. The top was not detail-routed in this session.
+  The hold repair left -0.2 ps on the first global route's parasitics, and the second global route, which routes every net again, clock nets included, read -104.2 ps. The global route depends on the thread count (67 congested gcells with 4 threads, 65 with 8), and on this route the second pass moved a hold path by over 100 ps. A probe that read the saved ``global_route.odb`` in a fresh session (8 threads), routed it globally again with the stage's layers and reported the worst paths on that route's parasitics read setup -60.7 ps and hold -1.1 ps (``u_output.entries[1799]`` into ``tex_data[71]``; the landing buffers into ``l2req_addr`` -0.5 ps). So the -104.2 ps of the stage's own session is not on the saved database; which path it was is not known, since the stage reports only the worst slack. The top was not detail-routed.
 
 The probe's worst setup path traces the remaining setup family. Every one of its five worst endpoints is a miss landing buffer's clock gate enable from ``l2req_ready``::
 
