@@ -139,8 +139,26 @@ estimate_parasitics -placement
 # clk has one tree for the top's registers and a macro tree for the four bank clock pins, which
 # the builder starts early by the insertion delay in the bank's Liberty view (max_clock_tree_path)
 # and then balances against the registers. ring_clk gets its own tree over the ring node's flops.
+# The builder clones a clock gate whose registers it finds a long wire apart, unless the gate is
+# fixed. A clone of a fill gate copy with two far registers was clocked 236 ps before the ports'
+# mean and became the worst setup endpoint (fill_valid into its enable, -270.1 ps after the tree),
+# so the gates, already split by the step above, are held FIRM while the tree is built.
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_gates $inst
+    }
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
+set clones [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clone_[0-9]+_}]
+if {[llength $clones]} {
+    error "the tree builder cloned [llength $clones] clock gates"
+}
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
