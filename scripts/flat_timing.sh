@@ -31,18 +31,30 @@ log=$out_dir/${mode}_$corner.log
 bank_copy=$out_dir/bank_vectors_${mode}_$corner
 python3 scripts/bus_ports.py "$bank_netlist" "$bank_copy.v" "$bank_spef" "$bank_copy.spef"
 
+# JOINED SPEF
+# Each net across a bank pin has a part in each SPEF, and the timer would annotate only the part
+# that holds its driver. The two SPEFs are written as one, with such nets joined at the bank pins.
+flat_spef=$out_dir/joined_${mode}_$corner.spef
+if ! python3 scripts/join_spef.py "$top_netlist" "$bank_copy.v" "$top_spef" "$bank_copy.spef" "$flat_spef" \
+    > "$out_dir/join_${mode}_$corner.log" 2>&1; then
+  cat "$out_dir/join_${mode}_$corner.log"
+  echo "flat timing: the two SPEFs could not be joined, see $out_dir/join_${mode}_$corner.log"
+  exit 1
+fi
+
 # TIMING
 # One corner a session. FLAT_CLOCKS=ideal times netlists that have no clock tree yet.
 status=0
 FLAT_LABEL="$mode $corner" FLAT_LIBERTY="$*" FLAT_TOP_NETLIST=$top_netlist FLAT_BANK_NETLIST=$bank_copy.v \
-  FLAT_TOP_SPEF=$top_spef FLAT_BANK_SPEF=$bank_copy.spef FLAT_SDC=$sdc FLAT_CLOCKS=${FLAT_CLOCKS:-propagated} \
+  FLAT_SPEF=$flat_spef FLAT_SDC=$sdc FLAT_CLOCKS=${FLAT_CLOCKS:-propagated} \
   timeout 1800 sta -threads 1 -no_init -exit scripts/flat_timing.tcl > "$log" 2>&1 || status=$?
 
 # LOG
 # A port that does not link, a cell without a model, or a SPEF or SDC name that matches nothing would
-# time a broken or bare netlist, so each fails here. Tap cells have no Liberty view and become empty
-# black boxes, which is harmless.
-faults=$(grep -E "^Error|port .* not found|Creating black box|spef line .* not found" "$log" | grep -v "module TAPCELL_" || true)
+# time a broken or bare netlist, so each fails here, as does a SPEF node on a net it is not part of.
+# Tap cells have no Liberty view and become empty black boxes, which is harmless.
+faults=$(grep -E "^Error|port .* not found|Creating black box|spef line .* not (found|connected)" "$log" \
+  | grep -v "module TAPCELL_" || true)
 if [ -n "$faults" ]; then
   echo "$faults" | head -10
   echo "flat timing: the netlists did not link cleanly, see $log"
@@ -84,25 +96,27 @@ if [ "$(grep -cE "^(u_bank[0-3]|top) " <<< "$table")" -ne "$rows" ]; then
   faults=$((faults + 1))
 fi
 
-# PARASITICS ACROSS THE BOUNDARY
-# A net that crosses a bank's boundary has a part in the top's SPEF and a part in the bank's, and the
-# session annotates only its driver's part: on the tree of commit 947547d that took 23.7 ps of wire
-# from a bank output into the top and 20 ps from the clock into a bank. Until such nets are joined
-# into one, a partially annotated driver fails the session, with the figures still printed.
+# PARASITIC ANNOTATION
+# Every driver must have its whole net annotated. A driver without parasitics passes only if its
+# net has no load, which the session checks and reports otherwise.
 partial=$(sed -nE 's/^Found ([0-9]+) partially unannotated drivers\.$/\1/p' "$log")
-if [ -z "$partial" ]; then
-  if ! grep -q "unannotated drivers" "$log"; then
-    echo "flat timing: no parasitic annotation report in $log"
-    faults=$((faults + 1))
-  fi
+unannotated=$(sed -nE 's/^Found ([0-9]+) unannotated drivers\.$/\1/p' "$log")
+if [ -z "$partial" ] || [ -z "$unannotated" ]; then
+  echo "flat timing: no parasitic annotation report in $log"
+  faults=$((faults + 1))
 elif [ "$partial" -ne 0 ]; then
-  echo "flat timing: $partial drivers have only part of their net annotated (nets across a bank boundary)"
+  echo "flat timing: $partial drivers have only part of their net annotated"
+  faults=$((faults + 1))
+fi
+loaded=$(grep -cE "^flat timing: unannotated driver " "$log" || true)
+if [ "$loaded" -ne 0 ]; then
+  echo "flat timing: $loaded of $unannotated unannotated drivers have loads or were not found"
   faults=$((faults + 1))
 fi
 
 grep "^flat timing: " "$log" || true
 printf '%s\n%s\n' "$table" "$result"
 if [ "$faults" -ne 0 ]; then
-  echo "flat timing: $faults negative, missing, unreadable or partly annotated figures"
+  echo "flat timing: $faults negative, missing, unreadable or unannotated figures"
 fi
 [[ $result == *PASS ]] && [ "$faults" -eq 0 ]

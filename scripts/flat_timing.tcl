@@ -1,4 +1,4 @@
-foreach name {FLAT_LABEL FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF FLAT_SDC FLAT_CLOCKS} {
+foreach name {FLAT_LABEL FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_SPEF FLAT_SDC FLAT_CLOCKS} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
     }
@@ -23,26 +23,59 @@ if {[lsort $banks] ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
 }
 
 # PARASITICS
-# Each bank placement takes the master's SPEF under its own path.
-read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks {
-    read_spef -path $bank $::env(FLAT_BANK_SPEF)
-}
+# One SPEF holds both levels: the top's nets, each placement's nets under its path, and each net
+# across a bank pin joined into one from its driver to every load.
+read_spef $::env(FLAT_SPEF)
 
 # CONSTRAINTS
 # The SDC measures port budgets from the mean clock arrival, so it is read once the parasitics are in.
-# The top's SPEF is read again afterwards because set_load in the SDC leaves the port nets stale.
-# The banks' SPEF is read only once: read again after the top's, it counted their wire caps twice.
+# The SPEF is read again afterwards because set_load in the SDC leaves the port nets stale. Every
+# net is read at the top level, so the second read replaces each network rather than adding to it.
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_SDC)
-read_spef $::env(FLAT_TOP_SPEF)
+read_spef $::env(FLAT_SPEF)
 
 # The data RAMs' typical-view derate stands in the bank's SDC, which a flat run does not read.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# PARASITIC ANNOTATION
+# A driver may lack parasitics only if nothing else is on its net, as on the outputs of the clock
+# tree's dummy loads and on the RAM outputs that the design leaves unused.
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+puts -nonewline $annotation
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partially]} {
+        set listing [expr {$partially eq ""}]
+        continue
+    }
+    if {!$listing || ![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 1} {
+        puts "flat timing: unannotated driver $name not found"
+        continue
+    }
+    set net [$driver net]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {$pin ne $driver && ![$pin is_hierarchical]} {
+            puts "flat timing: unannotated driver $name has loads on net [get_full_name $net]"
+            break
+        }
+    }
+    $pins finish
+}
+
 # REPORTS
-report_parasitic_annotation -report_unannotated
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -digits 1 -fields {slew cap}
