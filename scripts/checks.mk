@@ -8,7 +8,8 @@ CHECK_TOP_DIR  := $(BUILD)/texel_cache
 .PHONY: checks check-reset check-scan-bank check-scan-top check-size-bank check-size-top \
         check-flat-timing check-flat-timing-placed check-channels \
         check-reset-negative check-scan-negative check-size-negative check-flat-timing-negative \
-        check-channels-negative check-flat-timing-bank-negative check-stale-fill-negative
+        check-channels-negative check-flat-timing-bank-negative check-flat-timing-join-negative \
+        check-flat-timing-annotation-negative check-stale-fill-negative
 
 checks: check-reset check-scan-bank check-scan-top check-size-bank check-size-top check-flat-timing check-channels
 
@@ -156,6 +157,40 @@ check-flat-timing-bank-negative: $(BANK_LIB)/.unpacked
 	    > $(FLAT_BROKEN_DIR)/check.log 2>&1
 	cat $(FLAT_BROKEN_DIR)/check.log
 	grep -qE "^u_bank2 +own +-?[0-9.]+ +-[0-9.]+$$" $(FLAT_BROKEN_DIR)/check.log
+
+# A top SPEF without the bank pin u_bank1:pending[12] on its net, and a bank SPEF without the port
+# node pending[12], must each stop the join of the two SPEFs.
+FLAT_JOIN_DIR := $(CHECK_DIR)/flat_join_broken
+
+check-flat-timing-join-negative: $(BANK_LIB)/.unpacked
+	rm -rf $(FLAT_JOIN_DIR)
+	mkdir -p $(FLAT_JOIN_DIR)
+	sed '/^\*I u_bank1:pending\[12\] /d' $(FLAT_TOP_SPEF_SS) > $(FLAT_JOIN_DIR)/texel_cache.spef
+	! FLAT_DIR=$(FLAT_JOIN_DIR)/top scripts/flat_timing.sh func SS $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
+	    $(FLAT_JOIN_DIR)/texel_cache.spef $(FLAT_BANK_SPEF_SS) constraints/texel_cache.func.sdc $(call flat_liberty,SS) \
+	    > $(FLAT_JOIN_DIR)/top.log 2>&1
+	cat $(FLAT_JOIN_DIR)/top.log
+	grep -q "lacks the bank pin u_bank1:pending\[12\]" $(FLAT_JOIN_DIR)/top.log
+	sed '/^\*P pending\[12\] /d' $(FLAT_BANK_SPEF_SS) > $(FLAT_JOIN_DIR)/texel_bank.spef
+	! FLAT_DIR=$(FLAT_JOIN_DIR)/bank scripts/flat_timing.sh func SS $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
+	    $(FLAT_TOP_SPEF_SS) $(FLAT_JOIN_DIR)/texel_bank.spef constraints/texel_cache.func.sdc $(call flat_liberty,SS) \
+	    > $(FLAT_JOIN_DIR)/bank.log 2>&1
+	cat $(FLAT_JOIN_DIR)/bank.log
+	grep -q "no net has the port node pending\[12\]" $(FLAT_JOIN_DIR)/bank.log
+
+# The top's SPEF without its first net leaves that net's driver with loads but no parasitics.
+FLAT_ANNOTATION_DIR := $(CHECK_DIR)/flat_annotation
+
+check-flat-timing-annotation-negative: $(BANK_LIB)/.unpacked
+	rm -rf $(FLAT_ANNOTATION_DIR)
+	mkdir -p $(FLAT_ANNOTATION_DIR)
+	awk '/^\*D_NET / && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	    $(FLAT_TOP_SPEF_SS) > $(FLAT_ANNOTATION_DIR)/texel_cache.spef
+	! FLAT_DIR=$(FLAT_ANNOTATION_DIR) scripts/flat_timing.sh func SS $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
+	    $(FLAT_ANNOTATION_DIR)/texel_cache.spef $(FLAT_BANK_SPEF_SS) constraints/texel_cache.func.sdc \
+	    $(call flat_liberty,SS) > $(FLAT_ANNOTATION_DIR)/check.log 2>&1
+	cat $(FLAT_ANNOTATION_DIR)/check.log
+	grep -q "^flat timing: unannotated driver .* has loads on net" $(FLAT_ANNOTATION_DIR)/check.log
 
 # STALE L2 ANSWER
 # With +stale_fills the bench's L2 model answers requests from before a core reset, which the L2 port must
