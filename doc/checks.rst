@@ -149,9 +149,17 @@ The broken input is made by ``tests/cases/checks_size_moved_cell.tcl``, which mo
 Flat timing
 ===========
 
-``scripts/flat_timing.sh MODE CORNER TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC LIBERTY...`` runs one OpenSTA session for one mode and corner. It links the top's netlist with the bank's, so that each of ``u_bank0`` to ``u_bank3`` is a full bank. A bank netlist with split ports names a port for each bit (``fill_data\[0\]``) while the top connects buses, so such a netlist and its SPEF are copied with vector ports first. The bank's netlist now keeps its bus ports and is read as it is. The top's SPEF is read at the top and the bank's once for each placement with ``-path``. The top's SDC for the mode is read after the SPEF, so that port budgets count from the mean clock arrival with wires, and the top's SPEF is read again after it, because ``set_load`` in the SDC leaves the port nets stale. The banks' SPEF must be read only once. Read again after the top's, OpenSTA counted their wire capacitance twice, and a bank path that has +1.3 ps alone showed -194.3 ps. The data RAMs' 10% typical-view derate stands in the bank's SDC, which a flat run does not read, so the script sets it too.
+``scripts/flat_timing.sh MODE CORNER TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC LIBERTY...`` runs one OpenSTA session for one mode and corner. It links the top's netlist with the bank's, so that each of ``u_bank0`` to ``u_bank3`` is a full bank. A bank netlist with split ports names a port for each bit (``fill_data\[0\]``) while the top connects buses, so such a netlist and its SPEF are copied with vector ports first. The bank's netlist now keeps its bus ports and is read as it is. The two SPEFs are then joined into one for the whole hierarchy, which the session reads at the top. The top's SDC for the mode is read after the SPEF, so that port budgets count from the mean clock arrival with wires, and the SPEF is read again after it, because ``set_load`` in the SDC leaves the port nets stale. A read at the top replaces each net's parasitics, so the second read counts no wire twice. The data RAMs' 10% typical-view derate stands in the bank's SDC, which a flat run does not read, so the script sets it too.
 
-``make check-flat-timing`` runs ``func`` and ``shift`` at SS and at FF, four sessions side by side with one thread each. ASAP7 has one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction. The session fails on negative setup or hold slack, on a port that does not link, on a cell without a Liberty view (taps aside), on any SPEF or SDC name that matches nothing, and on a driver whose net is only partly annotated. That last one fails every session for now: a net that crosses a bank's boundary has a part in the top's SPEF and a part in the bank's, and the session keeps only its driver's part, so a bank output's wire into the top has no delay and the clock into a bank loses its top-side wire (on the tree of commit 947547d, 23.7 ps and 20 ps on one path, and 3,905 such drivers). Flat timing is therefore pessimistic for hold and optimistic for setup on the bank outputs until those nets are joined into one (run record *Top level A0: early and late bank views, and the port-enable gates*).
+A net that crosses a bank pin has a part in each SPEF. The net of a bank output has its driver and the wire to the pin in the bank's SPEF, where the pin is a port node (``*P pending[12]``), and the wire from the pin to the top's loads in the top's SPEF, where it is an instance pin (``*I u_bank1:pending[12]``). Read separately, OpenSTA keeps only the part that holds the driver, so the other part has no delay. ``scripts/join_spef.py`` writes one SPEF instead:
+
+* the top's nets as they are,
+* each placement's nets under its path (``u_bank1/``), with the bank's name map repeated in a separate index range for each placement,
+* each net across a bank pin as one ``*D_NET`` that holds the resistors and capacitors of the top's part and of every bank part it reaches, joined at the bank pin node, with the sum of their total capacitances.
+
+The joined net takes the top net's name, because OpenSTA looks a driver's parasitics up under the highest-level net connected to it. The script reads both netlists to find the top net on each bank pin, and it keeps the bank's units, scaling the top's values to them. A bank pin that is the only pin of its top net has no wire in the top's SPEF, and its joined net is the bank's part under the top net's name (the 16 ``pending`` bits of each placement that the top does not read). The join, and the session with it, stops on a SPEF line it cannot parse, on a bank port that is not a node of exactly one bank net, on a bank pin whose top net is missing from the top's SPEF or lacks the pin there, on a top net that reaches a bank pin that the netlist does not connect to it, on a part without a resistor at the bank pin, and on a joined net whose resistors do not connect all of its pins. A bank net from one port to another is not handled and stops it as well.
+
+``make check-flat-timing`` runs ``func`` and ``shift`` at SS and at FF, four sessions side by side with one thread each. ASAP7 has one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction. The session fails on negative setup or hold slack, on a port that does not link, on a cell without a Liberty view (taps aside), on any SPEF or SDC name that matches nothing, on a SPEF node of a net it is not connected to, on a driver whose net is only partly annotated, and on a driver without parasitics that has a load. The drivers left without parasitics have nothing else on their net. They are the outputs of the clock tree's dummy loads (``clkload*``, 327 in the top and 165 in each placement) and 52 outputs of the FIFO RAMs (``rdata_out``) that the design does not read.
 
 Timing must pass in all four placements, so each session also sorts the paths by where they start and end. The top's ports count as the top's.
 
@@ -173,7 +181,7 @@ Each of the 13 rows gives the worst setup and hold slack of a search restricted 
 
 Ahead of the table the log gives the clock latency and transition where each placement's ``clk`` net reaches its first cells, which are the figures that the bank's SDC has to stand in for.
 
-OpenSTA does not join the top's SPEF to a bank's at the bank pins. On each net that crosses a bank pin, the cells on the far side of the pin get no wire (``report_parasitic_annotation`` lists 3,967 such drivers on the release databases). The two cells on a bank's ``clk`` net, the tree root and the delay chain of the port registers, are therefore clocked at the same time in a flat session, where the bank's own extraction puts the root about 3 ps later. Figures of paths that cross a bank pin, or that launch and capture on different sides of that split, carry this error.
+Before the join, each session listed 3,905 partially unannotated drivers on a top netlist from the tree stage with estimated parasitics (3,967 on the release databases), and the cells on the far side of each bank pin saw no wire. On that netlist the hold of the path from ``u_bank1/pending[12]`` into ``u_head.pending_copy[76]`` goes from -38.6 to +20.9 ps at func SS once the nets are joined (run record *Flat timing: nets joined across the bank pins*).
 
 The expected inputs are ``final.v`` and ``final.spef`` of each level in the build folder (``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_*_SPEF_SS`` and ``FLAT_*_SPEF_FF``). Until both levels are routed, ``make check-flat-timing-placed`` writes the netlists and estimated SPEF from the placed databases (``scripts/estimate_spef.tcl``) and times them with ideal clocks. Those figures are estimates.
 
@@ -182,6 +190,19 @@ The broken input is a missing bank SPEF (``make check-flat-timing-negative``):
 .. code-block:: text
 
    flat timing: no file build/checks/missing.spef
+
+The broken inputs of the join are the top's SPEF without the line ``*I u_bank1:pending[12]`` and the bank's SPEF without the line ``*P pending[12]`` (``make check-flat-timing-join-negative``). Each stops the session before timing:
+
+.. code-block:: text
+
+   join spef: build/checks/flat_join_broken/texel_cache.spef: net pending\[76\] lacks the bank pin u_bank1:pending[12]
+   join spef: build/checks/flat_join_broken/bank/bank_vectors_func_SS.spef: no net has the port node pending[12]
+
+The broken input of the annotation rule is the top's SPEF without its first net, whose driver keeps its loads (``make check-flat-timing-annotation-negative``):
+
+.. code-block:: text
+
+   flat timing: unannotated driver _27412_/Y has loads on net _00000_
 
 The broken input for the placement table is the top's func SDC with 50 ps of hold uncertainty on the clock pins in ``u_bank2`` (``tests/cases/checks_flat_bank_hold.sdc``), ten times the top's, with setup kept at 30 ps. ``make check-flat-timing-bank-negative`` times it at SS on the final databases and passes only if the session fails and the row ``u_bank2 own`` has a negative hold figure. On the release databases that row and ``u_bank2 in`` go from 14.1 to -30.9 ps, while the other rows keep the figures of the good run. The rows of the placements' own and incoming paths read:
 
