@@ -53,6 +53,42 @@ proc serpentine_order {items} {
     return $order
 }
 
+# Leaves and branches are few and far between, so a band of the serpentine holds one or two of them
+# and a chain crossed the die from one to the next: 35 links over 200 um after the tree of commit
+# c6633c4, the longest 498 um, each the worst setup path of its chain at the functional clock
+# (u_request.fifo_credits[4] into u_output.count[2] SI, -248.5 ps). They are ordered instead by
+# nearest neighbour, from the item nearest the south-west corner.
+proc nearest_order {items} {
+    set left $items
+    set start 0
+    set best ""
+    for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [lindex $left $index] x y
+        if {$best eq "" || $x + $y < $best} {
+            set best [expr {$x + $y}]
+            set start $index
+        }
+    }
+    set order {}
+    while {[llength $left]} {
+        set item [lindex $left $start]
+        set left [lreplace $left $start $start]
+        lappend order [lindex $item 2]
+        lassign $item from_x from_y
+        set best ""
+        set start 0
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [lindex $left $index] x y
+            set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set start $index
+            }
+        }
+    }
+    return $order
+}
+
 proc centre {flops} {
     set sum_x 0
     set sum_y 0
@@ -98,9 +134,9 @@ foreach {root ports} [list clk $core_chains ring_clk $ring_chains] {
             lappend leaf_items [concat [centre $flops] [list [serpentine_order $flop_items]]]
             lappend branch_flops {*}$flops
         }
-        lappend branches [concat [centre $branch_flops] [list [join [serpentine_order $leaf_items]]]]
+        lappend branches [concat [centre $branch_flops] [list [join [nearest_order $leaf_items]]]]
     }
-    set flops [join [serpentine_order $branches]]
+    set flops [join [nearest_order $branches]]
 
     set length [expr {int(ceil(double([llength $flops]) / [llength $ports]))}]
     if {$length > $chain_limit} {
