@@ -138,3 +138,14 @@ top_a0_views,43d06a5,texel_cache,global_route,-223.8,-8375.3,-52.9,104,,,,"centr
 top_a0_views,947547d,texel_cache,flat_timing,-251.6,,-44.5,,,,,"on the tree with placement parasitics and the flow's wire settings (top SPEF written by hand); func SS bank outputs hold u_bank1 -44.5 ps where the flow reads +19.1 ps on the same path: flat drops the top's share of every net across the bank boundary (3905 partially unannotated drivers); shift passes"
 top_a0_views,947547d,texel_cache,global_route,-129.3,-1424.8,-95.6,108,,,,"after the repair on the first global route's parasitics (56 buffers, 87 hold buffers) and a second global route: central channel 58, over banks 49, north strip 1; hold read in the stage's own session; 4868 s on 8 threads"
 top_a0_views,947547d,texel_cache,global_route_reread,-90.6,-746.3,-86.9,,,,,"saved global route read again in a fresh session and routed globally again (8 threads): worst setup the cloned fill gate copy clone_1_u_fill.u_data_gate.u_icg_part10, then fill_data into u_bank1/u_bank3 (-62.0 ps); worst hold scan joins into north_select (SI)"
+top_a0_stitch,c6633c4,texel_cache,cts,-248.5,-19861.6,3.5,,,,72016,"clock gates held FIRM during clock_tree_synthesis, no clone; 8232 hold buffers (6.7%); same placement as top_a0_views; 2183 s on 8 threads"
+top_a0_stitch,c6633c4,texel_cache,global_route,-161.7,-1895.9,-21.5,58,,,,"first global route: central channel 31, over banks 26, north strip 1"
+top_a0_stitch,c6633c4,texel_cache,global_route,-118.7,-1600.6,-17.9,64,,,,"after the repair on its parasitics and a second route: central channel 29, over banks 34, north strip 1; stage 2241 s on 8 threads"
+top_a0_stitch,c6633c4,texel_cache,global_route_reread,-140.5,-3994.4,-1.9,,,,,"saved database read again in a fresh session (3 threads); worst the fill gate copy u_fill.u_data_gate.u_icg_part10 ENA from fill_valid, then the landing gates from l2req_ready"
+top_a0_stitch,9487598,texel_cache,cts,-195.4,-27501.1,3.3,,,,,"scan stitch by nearest neighbour over leaves and branches (links over 200 um 35 to 5); built from global placement on 5 threads, 1732 s"
+top_a0_stitch,9487598,texel_cache,global_route,-132.4,-2380.9,-35.6,33,,,,"first global route: central channel 7, over banks 25, north strip 1"
+top_a0_stitch,9487598,texel_cache,global_route,-129.7,-1767.9,-16.8,55,,,,"after the repair and a second route: central channel 19, over banks 35, north strip 1; stage 2579 s on 5 threads"
+top_a0_stitch,9487598,texel_cache,global_route_reread,-128.5,-1936.4,-17.4,,,,,"saved database read again (3 threads); hold misses u_request.fifo_credits[0..2]"
+top_a0_stitch,gate subtree step (not kept),texel_cache,cts,-243.5,-43232.9,2.8,,,,,"port-enable gates' subtrees rebuilt as one level on the stitch placement: the gates left the worst list but the balance step stalled (worst offset 109.4 ps, FF skew 204.4 ps); not routed"
+top_a0_stitch,c6633c4,texel_cache,route,-138.7,-5301.2,-16.2,,41,,73256,"40 passes, 5273 s on 9 threads; 29 shorts and 12 spacing markers; route stage extraction"
+top_a0_stitch,c6633c4,texel_cache,flat_timing,-102.4,,-34.2,,,,,"routed netlist and route stage SPEF before the ECO, joined SPEF: 0 partially unannotated drivers; shift SS and FF pass; bank own paths pass in all four placements; misses top own (fill gate enable -102.4 SS, fill_bank[0] hold -34.2 FF) and u_bank1/u_bank3 in (-82.6)"
