@@ -79,8 +79,8 @@ Open:
 - The top is not signed off. Its best routed database is the routed R18 top above (run record *Top level A0: the R18 top routed*): setup -57.2 ps and hold -4.4 ps at SS, 626 slew pins at the fill wires, 1 LVS short and 35 router markers at the banks' edge strips, port-register skew 108.6 ps and clock slew 85.4 ps at TT; routing, IR, levels and goals have no verdict on it, and the DRC deck was not run. Its databases were lost when the machine was shut down.
 - Setup: the worst endpoints are clock gate enables fed by input ports (`fill_valid`, and on the placement of commit 83421ba the miss landing buffers' gates fed by `l2req_ready` and the banks' miss valid), which the tree clocks ahead of the port registers' mean arrival. On the trees of commit 947547d the worst is a cloned fill gate copy, `clone_1_u_fill.u_data_gate.u_icg_part10` (-270.1 ps after the tree), made inside the tree stage by a step not yet traced. Clocking such gates later by useful skew (commit 43d06a5) was tried and reverted (run record *Top level A0: early and late bank views, and the port-enable gates*).
 - A build from an empty folder to the top's global route takes about 3 hours on 8 threads (bank 40 minutes, top synthesis to tree 45 minutes, the tree stage 30 to 37 minutes, the global route stage 10 to 85 minutes by whether it repairs), and the top's detailed route took 2.6 hours on 10 threads.
-- Flat timing: the bank outputs into the top's registers read up to 55.4 ps short of hold flat on the routed R18 top, where sign-off through the banks' views reads -4.4 ps at worst. Part of the difference is the single clock-to-output arc of the bank's views, which the early and late views (commit 62e9962) now give the flow. Part was the flat check's own weakness, found on the tree of commit 947547d: a net that crosses the bank's boundary has a part in each level's SPEF, and the flat session kept only its driver's part (3,905 partially unannotated drivers), so a bank output's wire into the top had no delay and the clock into a bank lost its top-side wire. On one path that was 44 of the 64 ps between flat (-44.5 ps) and the flow (+19.1 ps). The check now joins each such net into one SPEF net (`scripts/join_spef.py`, run record *Flat timing: nets joined across the bank pins*), and the routed R18 top has not been timed that way. The flow mends that hold with buffers in the central channel, which then congests; a hold budget on the bank's outputs, which its SDC leaves at zero, would put that delay inside the banks (not yet tried; it needs the bank signed off again).
-- The routed ECO stage (`TOP_ECO=routed`) clears the slew and hold misses on a routed top but has no routed result: its setup repair made setup worse, and its detailed route was stopped by the out-of-memory killer beside a sign-off run. The top's B0 (`make top-b0`, its sign-off configuration and checks) has not run on a top.
+- Flat timing joins each net across a bank pin into one SPEF net (`scripts/join_spef.py`, run record *Flat timing: nets joined across the bank pins*). On the routed top of commit c6633c4 every session has 0 partly annotated drivers; both shift sessions pass, the bank's own paths pass in all four placements, and hold on the bank outputs passes (func FF +7.4 ps at worst). It fails on the top's own paths (func SS setup -102.4 ps at the fill gate copy's enable, func FF hold -34.2 ps at `fill_bank[0]`) and on the fill data into `u_bank1` and `u_bank3` (-82.6 ps). The bank outputs need no hold budget: on the global route of commit 43d06a5 their earliest paths had +40.3 ps of hold at FF or more and almost no hold buffers. The hold buffers in the central channel lie on the request inputs (`req_line_addr` into `lk_tag`), with 44.5 ps of slack in the median, and which repair left them there was not traced.
+- The routed ECO stage (`TOP_ECO=routed`) ran on the routed top of commit c6633c4. It cleared 747 of 757 slew violations and all but one hold endpoint (-16.2 ps), but its setup repair took setup from -138.7 to -143.5 ps and TNS from -4.4 to -7.7 ns, as on the routed R18 top, and that is not traced. The top's B0 (`make top-b0`, its sign-off configuration and checks) has not run on a top.
 - Release 1.0 (`make signoff` from a clean clone, with the top's B0 and the views) has not run.
 - The rebuild of commit 65171e0 from an empty build folder (run record *Top level A0: the R18 top routed*, section Rebuild) repeated the bank's sign-off and the top's tree, but its global route stage on 8 threads read hold -104.2 ps after its second global route (-0.2 ps after the repair on the first), with setup -67.0 ps and 61 congested gcells; read again in a fresh session the saved database gives setup -60.7 ps and hold -1.1 ps, so that reading is not on the database, and the top was not detail-routed. Its worst setup endpoints are the miss landing buffers' gate enables from `l2req_ready`, whose gates the tree clocks 156.5 ps ahead of the ports' mean; the tree stage moves early port registers behind delay buffers but not such gates.
 - The clock non-default rule stays off the trunks.
