@@ -16,6 +16,20 @@ The specification is in `doc/plan.rst` (structure, pipeline, floorplan, clocks, 
 
 The design is **not signed off**. The bank is signed off in A0 and B0; the top is not. The figures below name the run and commit that gave them.
 
+**Gate clones, scan links and a routed top** (run record *Top level A0: cloned gates, scan links across the die, a routed top*, `runs/top_a0_stitch.rst`). The tree builder itself cloned the fill gate copy that was the worst endpoint; commit c6633c4 holds the clock gates FIRM while the tree is built (after the tree: setup -248.5 ps and TNS -19.9 ns against -270.1 ps and -35.2 ns). A probe showed that the bank outputs need no hold budget, and that the restitch after the tree sent 35 scan chain links over 200 um across the die, which sign-off's functional mode times at 943 ps because SDFHx1's SI check has no condition on SE. Ordering the leaves and branches by nearest neighbour (commit 9487598) leaves 5 such links. Its first global route has 33 congested gcells against 58, and read again after the repair it gives setup -128.5 ps and TNS -1.94 ns against -140.5 ps and -3.99 ns. A step that rebuilt the port-enable gates' subtrees as one level took those gates off the worst list but stalled the branch balance (TNS -43.2 ns after the tree) and was not kept. The global route of commit c6633c4 (64 congested gcells after its repair) was detail-routed in 40 passes to 41 markers (5,273 s on 9 threads). With the Vt ECO (10.6% SLVT) and the finish stage, `signoff --only` on every group but drc, rtl, gatesim, bench, coverage and mutants gives:
+
+| group | result |
+|---|---|
+| size, design, equiv, structure, placement, grid, crossings, macros, parasitics, corners, constrained, exceptions, sdc, power | pass |
+| slack | setup -108.4 ps at SS (42 of 18,137 endpoints, TNS -1.29 ns), `fill_valid` into the fill gate copy `u_fill.u_data_gate.u_icg_part10`; output setup -18.2 ps (`scan_out[59]`); hold -0.5 ps at SS and -26.1 ps at FF (`fill_line_id[6]` into `fill_bank[0]`) |
+| electrical | 757 pins over 200 ps at SS, worst `wire53002/A` 0.90 ns |
+| lvs | 1 short, VSS to one signal net |
+| clocks | port-register skew 91.9 ps at SS against 47.2 ps (110 of 1,570 over); clock slew passes |
+| ir | static drop 1.77% on VDD and 1.74% on VSS, within 2.0%; the group reads FAIL only because the pending row for it no longer matches a failure |
+| routing, levels, goals | no verdict: the machine was restarted while these groups ran |
+
+The project's size check passes (utilisation 52.0%, SLVT 10.6%, hold buffers 7.8% of cell area, 67,615 cells), scan shift passes through all 62 chains (23,086 flops), and flat timing with the joined SPEF (before the Vt ECO) fails on the top's own paths while the bank's paths pass in all four placements (see Open). The routed ECO on the same route cleared 747 of 757 slew pins, but its setup repair made setup worse (-143.5 ps), and its incremental detailed route started at 23,614 markers in its first pass and was stopped for landing.
+
 **Early and late bank views** (run record *Top level A0: early and late bank views, and the port-enable gates*, `runs/top_a0_views.rst`). The bank and its B0 were rebuilt from an empty build folder on commit a6972ce: `SIGNOFF PASS texel_bank` (setup +14.1 ps, hold +7.0 ps) and `SIGNOFF PASS texel_bank_b0` (setup +13.5 ps, hold +3.5 ps), with B0's size, ECO and scan shift checks passing. OpenSTA's `write_timing_model` gave each clocked bank output one arc, near the middle of its earliest and latest arrival (`lk_credit` at SS: 358.6 ps against 331.7 and 378.3 ps; the spread is 44 to 66 ps at SS over the 622 outputs), so the top's flow and sign-off read the bank outputs about 25 ps too late for hold and 20 ps too early for setup. That is part of the 51 ps by which flat timing and sign-off disagreed on those paths; flat timing's own loss of the top-side wire on nets that cross the bank boundary is another part (see Open). Since commit 62e9962 each corner's view is written twice, late (`texel_bank_C.lib`) and early (`texel_bank_C.early.lib`), and the top's stages read them with `-max` and `-min`; sign-off takes one file a corner and reads the late one, so flat timing stays the hold check across the levels. With the early views the tree stage adds about 2,200 more hold buffers (9,042, 7.3% of cell area), 1,132 of them in the central channel, and the first global route of the same placement has 88 congested gcells (60 in the central channel, at its east end) with setup -165.7 ps and hold -48.2 ps, against 65 gcells and -87.6 ps with the single-arc views. After the stage's repair and second global route it has 108 congested gcells (central channel 58, over the banks 49) and reads setup -129.3 ps, or -90.6 ps and hold -86.9 ps (scan joins) when the saved database is read again in a fresh session. Useful skew at the clock gates whose enables come from ports (commit 43d06a5) made the first global route worse (104 gcells, -223.8 ps) and was reverted. The worst endpoint of these trees is a clone of a fill gate copy that the tree stage creates (`clone_1_u_fill.u_data_gate.u_icg_part10`), clocked 236 ps before the ports' mean with two far registers. No top was detail-routed from these global routes.
 
 **The routed R18 top** (run record *Top level A0: the R18 top routed*, `runs/top_a0_r18_routed.rst`). The global route of the tree of commit 11e90af (flow of commit 45850e8) was detail-routed by the route stage of commit 130ffdd in 40 passes on 10 threads (9,348 s): 15,837 markers after the first pass, 35 after the last, all M6 shorts at the 1.08 um strips inside the banks' side edges, which commit a2af60f now obstructs. After the Vt ECO (690 cells to SLVT, 6.5%) and the finish stage of commit ac0c38c, `signoff` on every group but the DRC deck and the RTL groups gives:
