@@ -149,3 +149,6 @@ top_a0_stitch,9487598,texel_cache,global_route_reread,-128.5,-1936.4,-17.4,,,,,"
 top_a0_stitch,gate subtree step (not kept),texel_cache,cts,-243.5,-43232.9,2.8,,,,,"port-enable gates' subtrees rebuilt as one level on the stitch placement: the gates left the worst list but the balance step stalled (worst offset 109.4 ps, FF skew 204.4 ps); not routed"
 top_a0_stitch,c6633c4,texel_cache,route,-138.7,-5301.2,-16.2,,41,,73256,"40 passes, 5273 s on 9 threads; 29 shorts and 12 spacing markers; route stage extraction"
 top_a0_stitch,c6633c4,texel_cache,flat_timing,-102.4,,-34.2,,,,,"routed netlist and route stage SPEF before the ECO, joined SPEF: 0 partially unannotated drivers; shift SS and FF pass; bank own paths pass in all four placements; misses top own (fill gate enable -102.4 SS, fill_bank[0] hold -34.2 FF) and u_bank1/u_bank3 in (-82.6)"
+top_a0_stitch,c6633c4,texel_cache,routed_eco,-143.5,-7729.1,-16.2,,,,,"TOP_ECO=routed on the route of commit c6633c4: slew 757 to 10, hold -16.2 ps left on 1 endpoint, setup repair -138.7 to -143.5 ps; 685 cells added (1.01%), 199 moved, largest 4.1 um; incremental detailed route at 23,614 markers in 80% of its first pass (29 GB), stopped for landing"
+top_a0_stitch,c6633c4,texel_cache,eco,-138.7,-3920.0,-16.2,,,67615,,"Vt ECO in a separate build folder: 2,634 cells to SLVT (10.6%); figures from the finish stage's extraction (the ECO's own report read -2000.7 ps, not traced)"
+top_a0_stitch,c6633c4,texel_cache,signoff,-108.4,-1289.0,-26.1,,41,67615,,"sign-off without drc and the RTL groups: setup -108.4 ps at SS (fill_valid into u_fill.u_data_gate.u_icg_part10), output -18.2 ps (scan_out[59]); hold -0.45 ps SS, -26.1 ps FF (fill_line_id[6] into fill_bank[0]); 757 slew pins (0.90 ns); 1 LVS short; port skew 91.9 ps; IR 1.77%/1.74%; routing, levels, goals no verdict (machine restart); size check 52.0% utilisation, SLVT 10.6%, hold buffers 7.8%; scan shift pass"

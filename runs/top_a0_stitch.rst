@@ -110,6 +110,33 @@ The routed ECO (``TOP_ECO=routed``) on that database:
 
 As on the routed R18 top, the setup repair made the worst slack and the TNS worse, which was again not traced.
 
+Sign-off of the routed top
+==========================
+
+The Vt ECO (``TOP_ECO=vt``) and the finish stage ran on the same routed database in a separate build folder. The ECO swapped 2,634 cells to SLVT; its own closing report read setup -2,000.7 ps, a reading that the finish stage's extraction does not repeat (-138.7 ps, TNS -3.92 ns, hold -16.2 ps), and which was not traced. ``signoff run signoff/texel_cache.toml -j 6 --only`` then ran every group except drc, rtl, gatesim, bench, coverage and mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - size, design, equiv (6 of 6), structure, placement, grid, crossings, macros, parasitics, corners, constrained, exceptions, sdc, power
+     - pass
+   * - slack
+     - setup -108.4 ps at SS on 42 of 18,137 endpoints (TNS -1.289 ns), ``fill_valid`` into ``u_fill.u_data_gate.u_icg_part10`` ENA; output setup -18.2 ps (``bank_fill_data[152]`` into ``scan_out[59]``); hold -0.45 ps at SS (``issue_sideband[32]`` into ``u_output.align_sideband[32]``) and -26.1 ps at FF (``fill_line_id[6]`` into ``fill_bank[0]``, 2 endpoints), in both modes
+   * - electrical
+     - 757 pins over 200 ps at SS, worst ``wire53002/A`` 0.90 ns (675 at TT, 665 at FF)
+   * - lvs
+     - 1 short, VSS to one signal net
+   * - clocks
+     - port-register skew 91.9 ps at SS against 47.2 ps (110 of 1,570 over), 95.0 ps at TT, 97.9 ps at FF; clock slew passes
+   * - ir
+     - static drop 1.77% on VDD and 1.74% on VSS, within 2.0%; the group reads FAIL only because the pending row for it no longer matches a failure
+   * - routing, levels, goals
+     - no verdict: the machine was restarted while these groups ran, and the build folder was lost with it
+
+The project's checks on the same final database (``make check-size-top check-scan-top``): utilisation 52.0%, SLVT 10.6% (7,147 of 67,615 cells), hold buffers 7.8% of cell area (10,675 cells), all within their limits; ``SCAN SHIFT PASS`` through 62 chains of 23,086 flops, the longest 439.
+
 Flat timing of the routed top
 =============================
 
@@ -130,6 +157,7 @@ What failed or went unchecked
 =============================
 
 - The top still misses setup at its port-enable clock gates, by about 130 ps on the global route. The four attempts at them are the gate copies (commit 11e90af), the delay chains before the gates, useful skew at the gates (commit 43d06a5, reverted), and the subtree rebuild above (not kept).
-- The routed ECO's setup repair worsens setup and is not traced. Its hold repair leaves one endpoint at -16.2 ps.
+- The routed ECO's setup repair worsens setup and is not traced. Its hold repair leaves one endpoint at -16.2 ps. Its incremental detailed route had 23,614 markers at 80% of its first pass (29 GB) and was stopped for landing, so it has no routed result.
+- Sign-off of the routed top has no verdict on routing, levels and goals, and the DRC deck was not run.
 - The stitch fix and the gate clone fix were not routed together. The routed top is of commit c6633c4, before the stitch fix.
 - The repair step that left surplus hold buffers in the central channel was not traced.
