@@ -30,50 +30,15 @@ The design is **not signed off**. The bank is signed off in A0 and B0; the top i
 
 The project's size check passes (utilisation 52.0%, SLVT 10.6%, hold buffers 7.8% of cell area, 67,615 cells), scan shift passes through all 62 chains (23,086 flops), and flat timing with the joined SPEF (before the Vt ECO) fails on the top's own paths while the bank's paths pass in all four placements (see Open). The routed ECO on the same route cleared 747 of 757 slew pins, but its setup repair made setup worse (-143.5 ps), and its incremental detailed route started at 23,614 markers in its first pass and was stopped for landing.
 
-**Early and late bank views** (run record *Top level A0: early and late bank views, and the port-enable gates*, `runs/top_a0_views.rst`). The bank and its B0 were rebuilt from an empty build folder on commit a6972ce: `SIGNOFF PASS texel_bank` (setup +14.1 ps, hold +7.0 ps) and `SIGNOFF PASS texel_bank_b0` (setup +13.5 ps, hold +3.5 ps), with B0's size, ECO and scan shift checks passing. OpenSTA's `write_timing_model` gave each clocked bank output one arc, near the middle of its earliest and latest arrival (`lk_credit` at SS: 358.6 ps against 331.7 and 378.3 ps; the spread is 44 to 66 ps at SS over the 622 outputs), so the top's flow and sign-off read the bank outputs about 25 ps too late for hold and 20 ps too early for setup. That is part of the 51 ps by which flat timing and sign-off disagreed on those paths; flat timing's own loss of the top-side wire on nets that cross the bank boundary is another part (see Open). Since commit 62e9962 each corner's view is written twice, late (`texel_bank_C.lib`) and early (`texel_bank_C.early.lib`), and the top's stages read them with `-max` and `-min`; sign-off takes one file a corner and reads the late one, so flat timing stays the hold check across the levels. With the early views the tree stage adds about 2,200 more hold buffers (9,042, 7.3% of cell area), 1,132 of them in the central channel, and the first global route of the same placement has 88 congested gcells (60 in the central channel, at its east end) with setup -165.7 ps and hold -48.2 ps, against 65 gcells and -87.6 ps with the single-arc views. After the stage's repair and second global route it has 108 congested gcells (central channel 58, over the banks 49) and reads setup -129.3 ps, or -90.6 ps and hold -86.9 ps (scan joins) when the saved database is read again in a fresh session. Useful skew at the clock gates whose enables come from ports (commit 43d06a5) made the first global route worse (104 gcells, -223.8 ps) and was reverted. The worst endpoint of these trees is a clone of a fill gate copy that the tree stage creates (`clone_1_u_fill.u_data_gate.u_icg_part10`), clocked 236 ps before the ports' mean with two far registers. No top was detail-routed from these global routes.
+Earlier runs, each in its run record:
 
-**The routed R18 top** (run record *Top level A0: the R18 top routed*, `runs/top_a0_r18_routed.rst`). The global route of the tree of commit 11e90af (flow of commit 45850e8) was detail-routed by the route stage of commit 130ffdd in 40 passes on 10 threads (9,348 s): 15,837 markers after the first pass, 35 after the last, all M6 shorts at the 1.08 um strips inside the banks' side edges, which commit a2af60f now obstructs. After the Vt ECO (690 cells to SLVT, 6.5%) and the finish stage of commit ac0c38c, `signoff` on every group but the DRC deck and the RTL groups gives:
-
-| group | result |
-|---|---|
-| size, structure, design, equiv, rtl, gatesim, placement, grid, macros, parasitics, corners, exceptions, constrained, sdc, power, crossings | pass (crossings after the static entry for `u_bank*.pending`, which matched nothing after R18, was removed) |
-| slack | setup -57.2 ps at SS on 52 endpoints (`fill_valid` into the fill register's gate), hold -4.4 ps at SS and -2.2 ps at FF; TT, FF setup and outputs pass |
-| electrical | 626 pins over 200 ps at SS, worst `u_bank1/fill_data[446]` 0.638 ns (fill wires over the north banks) |
-| lvs | 1 short, VDD to VSS to two fill nets at a bank edge strip |
-| clocks | port-register skew 108.6 ps at SS against 47.2 ps; clock slew 85.4 ps at TT against 60 ps |
-| routing, ir, levels, goals | no verdict: the machine that ran them was shut down, and the build's databases were lost with it |
-
-The project's size check passes (utilisation 51.4%, SLVT 6.5%, hold buffers 6.3% of cell area, 60,834 cells), scan shift passes through all 62 chains (23,086 flops, longest 439), and flat timing fails on the top's wires (top's own paths -28.3 ps setup and -14.9 ps hold at SS; bank outputs into the top's registers down to -55.4 ps hold at SS), while the bank's own paths pass in all four placements. The routed ECO on the same route cleared all 626 slew pins and took hold to +4.1 ps, but made setup worse (-93.7 to -104.4 ps, not traced) and was stopped by the out-of-memory killer in its detailed route. The next placement (fill_valid's pin at the middle of the fill register, commit 83421ba, banks' edge strips obstructed, commit a2af60f) reads -53.9 ps on its global route after the repair, worst the miss landing buffers' gate enables, and has not been detail-routed.
-
-**Wires out of the central channel** (flow only, on the RTL freeze of commit 78caa2b; run record *Top level A0: wires out of the central channel*, `runs/top_a0_wires.rst`). The R18 top's global route had 1,395 congested gcells where the west banks' pending and read command pins meet the vertical channel. The flow now runs the west banks' pending wires down the vertical channel and along the south strip to their copy, and the east banks' lookups along the south strip from the west column, each wire held by buffers at its turns during global placement; it holds each fill register bit under its bank pin with its port above it, the output queue's gates at `tex_ready`, and the scan ports at their chains' ends. `make top-placement-route`, a global route of the placed database, judges a placement in about 15 minutes:
-
-| placement (commit) | congested gcells on a global route before the tree | channel cuts |
-|---|---|---|
-| R18 (4f30de1) | 1,434 (the route stage found 1,395) | north strip 69.8%, over the 60% budget |
-| pending wires along the south strip (28d80da) | 167 | north strip 69.6% |
-| fill register under its pins (f2eee4d) | 123; 81 in the route stage after the tree, setup -126.3 ps on its parasitics | all pass |
-| east banks' lookups along the south strip (a609fad) | 13, each over by one track | all pass (central channel 10.5 to 28.8%, north strip 59.2%) |
-
-The setup misses left on the global route all start at input ports (`l2req_ready` -123.6 ps, `fill_valid` -120.4 ps, `tex_ready` -45.9 ps, `req_valid` -42.8 ps), whose capture registers or clock gates the tree clocked 100 to 336 ps before the ports' mean arrival. The tree stage now copies a gate with a port enable once for each 48 registers (commit 11e90af: setup after the tree -199.1 ps against -291.9 ps, 5,673 hold buffers against 8,239), and moves early port registers behind delay buffers (commit a82c8b7). The route stage repairs setup and hold once more on the global route's parasitics when at most 100 gcells are congested (commit 45850e8). With the gate copies, the route stage's global route has 46 congested gcells, none in a channel or strip, and reads setup -80.2 ps, hold +4.8 ps and TNS -1.6 ns after that repair, with 61 failing endpoints against 169; the worst is `fill_valid` into the fill register's gate copies. Read again from the saved database in a fresh session it gives -46.4 ps on 17 endpoints, all clock gate enables from input ports (the two readings differ in the register that the port budgets count from). That top has not been detail-routed, since setup on the global route is not yet within about 30 ps. Moving the early port registers behind delay buffers (commit a82c8b7) leaves 22 of 1,559 port registers more than 40 ps from the ports' mean against 322, for 9 ps of worst setup and 2.1 ns of TNS on the global route (44 congested gcells, setup -89.2 ps before the repair on its parasitics).
-
-**Register stages across the die** (review finding R18, RTL frozen at commit 78caa2b, `runs/top_a0_r18.rst`). After the tree, about 3,300 endpoints of the top missed setup by up to 465 ps, each on a path that left a register in one region and crossed the die in one cycle. The request stage now counts the FIFO's credits itself, the slot routing sits ahead of the request register, the FIFO registers its selects before writing them, the head decides issue on a registered copy of the pending vectors, each strip registers its crossbar stage, the texel register's source no longer depends on `tex_ready`, and the counters register their inputs. Hit latency is 11 cycles (limit 13), the output queue has 5 entries and 6 credits, and the top has 62 scan chains. The review changed the plan in three places before the RTL was written. On that RTL the bench passes its 14 items, coverage is 100% of lines and branches, the mutant draws catch 28 of 30 and 17 of 20, the four-state reset check passes and the pipeline model finds no error. Built through the tree on commit 4f30de1:
-
-| top, scaled wire estimates at SS | before R18 (commit 3ddbd6e) | R18 (commit 4f30de1) |
-|---|---|---|
-| setup after the tree | -464.8 ps, TNS -613.1 ns, 3,285 endpoints | -338.1 ps, TNS -31.4 ns, 603 endpoints |
-| hold after the tree | -8.2 ps, 2,848 hold buffers | +2.7 ps, 3,754 hold buffers (3.4%) |
-| global route | 323 congested gcells, setup -290.0 ps, TNS -100.2 ns (commit d41e691) | 1,395 congested gcells, setup -129.5 ps, TNS -2.2 ns |
-
-The R18 top was not taken through detailed routing. Its global route was more congested where the banks' pending pins meet the channels, because the flow held the head's pending copy in the east column and so drew the west banks' pending wires along the central channel; the block above gives what was done about it.
-
-**Routed top of commit d41e691** (RTL before R18, `runs/top_a0_routed.rst`). The tree of commit 3ddbd6e was routed through five detailed passes (16,355, 4,803, 3,045, 962 and 714 markers) on 10 threads in 2.9 hours. On the route stage's extraction it read setup -358.7 ps and hold -85.5 ps, and -317.5 ps and -85.3 ps after the Vt ECO (SLVT 20.0%). Sign-off, run on every group but the DRC deck and the RTL groups: equivalence, RTL match, gate-level simulation, crossings, size, structure, placement, grid, macros, parasitics, corners and power pass; setup misses by 171.4 ps at SS (850 endpoints, against -317.5 ps on the flow's own extraction) and hold by 72.9 ps at the fill port's register, 805 pins are over the transition limit (worst 0.98 ns at the banks' fill pins), LVS finds 17 shorts, static IR drop is 1.76% on VDD and 1.74% on VSS at 170 mW (within 2.0%), port-register skew is 178.2 ps against 47.2 ps and clock slew 66.8 ps at TT against 60 ps; the SDC, constraint and exception checks pass, and the routing, levels and goals checks had not finished when the run was stopped for landing. Scan shift passes through its 57 chains. Flat timing fails on the top's own paths, while the bank's own paths pass in all four placements (setup +14.1 ps at SS, hold +5.0 ps at FF).
-
-**Development build of commits ef44fcb to 3ddbd6e** (`runs/top_a0_resets.rst`): the bank's hold margin in its four placements, the crossbar by bit, the regional reset copies (review findings R16 and R17) and the bank clock pins.
-
-- Bank, commit ef44fcb: `SIGNOFF PASS texel_bank` with 28 checks: setup +14.1 ps at SS, hold +7.0 ps at FF, 26.18 mW, IR drop 0.35%.
-- Bank B0, on that bank: `SIGNOFF PASS texel_bank_b0` with 28 checks: setup +13.5 ps, hold +3.5 ps at FF, 357 cells added (0.95%), largest move 0.27 um; its size, ECO and scan shift checks pass.
-
-**Release run of commit b533f89** (`runs/make_signoff_a0b.rst`), the last `make signoff` from a clean clone: `SIGNOFF FAIL texel_cache` with 16 checks passed (setup -510.2 ps, hold -46.6 ps, global route overflow 9,264, 446 LVS shorts).
+- **Early and late bank views** (*Top level A0: early and late bank views, and the port-enable gates*, `runs/top_a0_views.rst`). The bank and its B0 rebuilt from an empty folder on commit a6972ce: `SIGNOFF PASS texel_bank` (setup +14.1 ps, hold +7.0 ps) and `SIGNOFF PASS texel_bank_b0` (setup +13.5 ps, hold +3.5 ps). `write_timing_model` gives each clocked bank output one arc between its earliest and latest arrival, so since commit 62e9962 each corner's view is written late and early, and the top's stages read them with `-max` and `-min`. With those views the tree stage adds about 2,200 hold buffers (9,042, 1,132 in the central channel). Useful skew at the port-enable gates (commit 43d06a5) made the first global route worse (104 gcells, -223.8 ps) and was reverted.
+- **The routed R18 top** (*Top level A0: the R18 top routed*, `runs/top_a0_r18_routed.rst`), the best setup of a routed top so far: route of commit 130ffdd in 40 passes to 35 markers, Vt ECO and finish of commit ac0c38c; sign-off without the DRC deck reads setup -57.2 ps at SS (`fill_valid` into the fill register's gate), hold -4.4 ps at SS and -2.2 ps at FF, 626 slew pins at the fill wires over the north banks, 1 LVS short at a bank edge strip (since obstructed, commit a2af60f), port-register skew 108.6 ps and clock slew 85.4 ps at TT. Size check (51.4%, SLVT 6.5%, hold buffers 6.3%) and scan shift pass. Its databases were lost with its machine.
+- **Wires out of the central channel** (*Top level A0: wires out of the central channel*, `runs/top_a0_wires.rst`): the west banks' pending wires and the east banks' lookups along the south strip, the fill register under its bank pins, gate copies for each 48 registers behind a port enable (commit 11e90af) and early port registers behind delay buffers (commit a82c8b7); `make top-placement-route` judges a placement in about 15 minutes (13 congested gcells on the placement of commit a609fad, every channel cut within 60%).
+- **Register stages across the die** (review finding R18, RTL frozen at commit 78caa2b, `runs/top_a0_r18.rst`): hit latency 11 cycles, output queue of 5 entries and 6 credits, 62 scan chains; setup after the tree -338.1 ps against -464.8 ps before R18. Bench 14 items, coverage 100%, mutants 28 of 30 and 17 of 20, reset check and pipeline model pass.
+- **Routed top of commit d41e691** (RTL before R18, `runs/top_a0_routed.rst`): five detailed passes to 714 markers; sign-off setup -171.4 ps, hold -72.9 ps, 805 slew pins, 17 LVS shorts, static IR 1.76% on VDD and 1.74% on VSS at 170 mW.
+- **Development build of commits ef44fcb to 3ddbd6e** (`runs/top_a0_resets.rst`): the bank's hold margin in its four placements (`SIGNOFF PASS texel_bank`, setup +14.1 ps, hold +7.0 ps, 26.18 mW, IR 0.35%; `SIGNOFF PASS texel_bank_b0`, setup +13.5 ps, hold +3.5 ps, 0.95% added, largest move 0.27 um), the crossbar by bit, the regional reset copies (R16, R17) and the bank clock pins.
+- **Release run of commit b533f89** (`runs/make_signoff_a0b.rst`), the last `make signoff` from a clean clone: `SIGNOFF FAIL texel_cache` with 16 checks passed (setup -510.2 ps, hold -46.6 ps, global route overflow 9,264, 446 LVS shorts).
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
