@@ -39,10 +39,10 @@ if {[llength $fifo_rams] != 4} {
 # A gate whose registers spread over a long box gets a deep tree below it, so the builder clocks it
 # early and its enable loses that time: the fill register's gate (520 registers along 360 um of the
 # north strip) was clocked 326 ps before the reset register that feeds its enable, -146.6 ps. Such a
-# gate is copied once for each 100 um of its registers' box, each copy taking the registers of one
-# slice along the box's long side, with the same clock, enable and test enable.
-# A gate whose enable comes from an input port through logic alone also gets a copy for each 48 of
-# its registers, so that the tree below each copy is a single level. The port budget leaves such an
+# gate is copied, each copy with the same clock, enable and test enable and the registers of one part
+# of the box (below).
+# A gate whose enable comes from an input port through logic alone also gets parts of at most 48
+# registers, so that the tree below each copy is a single level. The port budget leaves such an
 # enable about 380 ps after the ports' mean arrival, and on the global route of commit f2eee4d the
 # fill register's gate, with three levels below it, was clocked 336 ps before that mean:
 # fill_valid into its enable read -120.4 ps, l2req_ready into the landing buffers' gates -80.3 ps
@@ -73,8 +73,54 @@ proc enable_from_port {net} {
     }
     return 0
 }
+# The registers are cut in two along the longer side of their box, at the widest gap between two
+# neighbours where that gap is over 10 um and near the middle otherwise, until each part fits a box of
+# 100 um (width and height together), and 48 registers where the enable comes from a port. Cutting
+# slices of equal count along the long side alone left the fill gate's last copy with 40 registers
+# over 124 x 140 um (the few fill register bits away from the north strip), 22 buffers in 10 levels
+# below it, so it was clocked 267 ps before the ports' mean and fill_valid into its enable was the
+# worst setup endpoint of the routed top.
 set port_gate_size 48
+set part_span 100.0
+set part_gap 10.0
+proc sink_box {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc bisect_sinks {sinks size_limit} {
+    global part_span part_gap
+    lassign [sink_box $sinks] width height
+    if {[llength $sinks] <= $size_limit && $width + $height <= $part_span} {
+        return [list $sinks]
+    }
+    if {[llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    # Without a gap, the cut leaves whole parts of the size limit on one side where only the count is
+    # over, and halves the set otherwise.
+    set count [llength $sorted]
+    set needed [expr {max(2, int(ceil(double($count) / $size_limit)))}]
+    set cut [expr {($needed / 2) * int(ceil(double($count) / $needed))}]
+    set widest 0.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set gap_cut $index
+        }
+    }
+    if {$widest > $part_gap} {
+        set cut $gap_cut
+    }
+    return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size_limit] \
+                   [bisect_sinks [lrange $sorted $cut end] $size_limit]]
+}
 set split_gates 0
+set gate_parts 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match ICG* [$master getName]]} continue
@@ -87,22 +133,14 @@ foreach inst [$block getInsts] {
         lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     if {[llength $sinks] < 64} continue
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set parts [expr {int(ceil(($width + $height) / 100.0))}]
+    lassign [sink_box $sinks] width height
     set port_enable [enable_from_port [[$inst findITerm ENA] getNet]]
-    if {$port_enable} {
-        set parts [expr {max($parts, int(ceil(double([llength $sinks]) / $port_gate_size)))}]
-    }
+    set size_limit [expr {$port_enable ? $port_gate_size : [llength $sinks]}]
+    set slices [bisect_sinks $sinks $size_limit]
+    set parts [llength $slices]
     if {$parts < 2} continue
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -real -index $axis $sinks]
-    set per_part [expr {int(ceil(double([llength $sinks]) / $parts))}]
     for {set part 1} {$part < $parts} {incr part} {
-        set slice [lrange $sinks [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
-        if {![llength $slice]} continue
+        set slice [lindex $slices $part]
         set copy [odb::dbInst_create $block $master "[$inst getName]_part$part"]
         foreach pin {CLK ENA SE} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -122,15 +160,21 @@ foreach inst [$block getInsts] {
         $copy setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $slice]}]] [ord::microns_to_dbu [expr {$sum_y / [llength $slice]}]]
         $copy setPlacementStatus PLACED
     }
-    set kept [lrange $sinks 0 [expr {$per_part - 1}]]
+    set kept [lindex $slices 0]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]] / [llength $kept]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 2}]] / [llength $kept]}]
     $inst setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
-    puts [format "cts: %s split in %d, %d registers over %.0f x %.0f um%s" [$inst getName] $parts [llength $sinks] $width $height \
-        [expr {$port_enable ? ", enable from a port" : ""}]]
+    set largest 0.0
+    foreach slice $slices {
+        lassign [sink_box $slice] part_width part_height
+        set largest [expr {max($largest, $part_width + $part_height)}]
+    }
+    puts [format "cts: %s split in %d, %d registers over %.0f x %.0f um, largest part %.0f um across%s" [$inst getName] $parts \
+        [llength $sinks] $width $height $largest [expr {$port_enable ? ", enable from a port" : ""}]]
     incr split_gates
+    incr gate_parts $parts
 }
-puts "cts: $split_gates clock gates split"
+puts "cts: $split_gates clock gates split into $gate_parts parts"
 global_connect
 detailed_placement
 estimate_parasitics -placement
