@@ -152,3 +152,13 @@ top_a0_stitch,c6633c4,texel_cache,flat_timing,-102.4,,-34.2,,,,,"routed netlist 
 top_a0_stitch,c6633c4,texel_cache,routed_eco,-143.5,-7729.1,-16.2,,,,,"TOP_ECO=routed on the route of commit c6633c4: slew 757 to 10, hold -16.2 ps left on 1 endpoint, setup repair -138.7 to -143.5 ps; 685 cells added (1.01%), 199 moved, largest 4.1 um; incremental detailed route at 23,614 markers in 80% of its first pass (29 GB), stopped for landing"
 top_a0_stitch,c6633c4,texel_cache,eco,-138.7,-3920.0,-16.2,,,67615,,"Vt ECO in a separate build folder: 2,634 cells to SLVT (10.6%); figures from the finish stage's extraction (the ECO's own report read -2000.7 ps, not traced)"
 top_a0_stitch,c6633c4,texel_cache,signoff,-108.4,-1289.0,-26.1,,41,67615,,"sign-off without drc and the RTL groups: setup -108.4 ps at SS (fill_valid into u_fill.u_data_gate.u_icg_part10), output -18.2 ps (scan_out[59]); hold -0.45 ps SS, -26.1 ps FF (fill_line_id[6] into fill_bank[0]); 757 slew pins (0.90 ns); 1 LVS short; port skew 91.9 ps; IR 1.77%/1.74%; routing, levels, goals no verdict (machine restart); size check 52.0% utilisation, SLVT 10.6%, hold buffers 7.8%; scan shift pass"
+top_a0_parts,cd34937,texel_bank,signoff,14.1,,7.0,,,,,"bank from an empty build folder (make bank-final 2418 s on 8 threads); SIGNOFF PASS texel_bank with 28 checks, 26.18 mW"
+top_a0_parts,cd34937,texel_bank_b0,signoff,13.5,,3.5,,0,37941,,"B0 on that bank (3 threads, 49 minutes): 357 instances added (0.95%), largest move 0.270 um; SIGNOFF PASS texel_bank_b0 with 28 checks; size, ECO and scan shift checks pass"
+top_a0_parts,cd34937,texel_cache,cts,-195.4,-27501.1,3.3,,,,71985,"10 threads, 1692 s; the same figures as the stitch build on 5 threads; 8248 hold buffers (6.7%)"
+top_a0_parts,cd34937,texel_cache,global_route,-132.4,-2380.9,-35.6,33,,,,"first global route; the same as the stitch build"
+top_a0_parts,cd34937,texel_cache,global_route,-129.7,-1767.9,-16.8,55,,,,"after the repair and a second route (central channel 19, over banks 35, north strip 1), overflow 74; 2543 s on 10 threads; its detailed route was stopped 14 minutes in, for the box halving"
+top_a0_parts,36b3a78,texel_cache,cts,-228.5,-26495.4,0.9,,,,72101,"clock gates split by halving their registers' box (fill gate in 14 parts, largest 24 um across); 9701 hold buffers (7.8%); registers' mean 931.8 ps at SS against 844.6 ps; 2085 s on 4 threads"
+top_a0_parts,36b3a78,texel_cache,global_route,-119.7,-3563.5,-52.2,61,,,,"first global route: central channel 11, over banks 49, north strip 1"
+top_a0_parts,36b3a78,texel_cache,global_route,-104.4,-1298.3,-17.3,55,,,,"after the repair and a second route: central channel 9, over banks 45, north strip 1, overflow 71; 3098 s on 4 threads"
+top_a0_parts,parts of 20 (not kept),texel_cache,cts,-259.4,-39572.5,3.7,,,,,"port-enable gates cut into parts of at most 20 registers (271 parts from 31 gates); 5944 hold buffers (4.9%); registers' mean 923.3 ps, skew 173.2 ps at SS"
+top_a0_parts,parts of 20 (not kept),texel_cache,global_route,-185.8,-15410.5,-38.9,38,,,,"first global route: central channel 15, over banks 23; worst scan_out[47]"
