@@ -162,3 +162,7 @@ top_a0_parts,36b3a78,texel_cache,global_route,-119.7,-3563.5,-52.2,61,,,,"first 
 top_a0_parts,36b3a78,texel_cache,global_route,-104.4,-1298.3,-17.3,55,,,,"after the repair and a second route: central channel 9, over banks 45, north strip 1, overflow 71; 3098 s on 4 threads"
 top_a0_parts,parts of 20 (not kept),texel_cache,cts,-259.4,-39572.5,3.7,,,,,"port-enable gates cut into parts of at most 20 registers (271 parts from 31 gates); 5944 hold buffers (4.9%); registers' mean 923.3 ps, skew 173.2 ps at SS"
 top_a0_parts,parts of 20 (not kept),texel_cache,global_route,-185.8,-15410.5,-38.9,38,,,,"first global route: central channel 15, over banks 23; worst scan_out[47]"
+top_a0_parts,8036027,texel_cache,route,-107.0,-5697.3,-12.8,55,38,,,"40 passes, 5728 s on 10 threads (peak about 24 GB): 19218 markers after pass 0, 4764 after pass 1, 38 after the last (32 shorts, 6 spacing), 33 at u_bank1's east edge; route stage extraction"
+top_a0_parts,8036027,texel_cache,eco,-103.3,-1652.6,-12.8,,,68435,,"Vt ECO: 2338 cells to SLVT (9.4%); figures from the finish stage's extraction (the ECO's own report read -1705.6 ps, not traced)"
+top_a0_parts,8036027,texel_cache,flat_timing,-91.0,,-12.8,,,,,"joined SPEF, 0 partly annotated drivers; shift SS and FF pass; bank own paths pass in all four placements; misses: top own func SS setup -91.0 (landing gates) and hold -12.8, u_bank3 in -62.5, u_bank1 in -17.3, func FF hold u_bank1/texel[406] into north_staged[406] -3.1 (top own FF hold -0.8 against -34.2 on commit c6633c4)"
+top_a0_parts,8036027,texel_cache,signoff,-117.8,-2767.0,-12.8,,38,68435,,"sign-off without drc, rtl, bench, coverage, mutants: setup -117.8 ps at SS (l2req_ready into a landing gate, 152 endpoints); hold -12.8 ps at SS (1 scan link), FF met; 779 slew pins (0.663 ns); 1 LVS short; port skew 92.4 ps SS; IR 1.76%/1.74% at 177 mW; gatesim, equiv, crossings pass; size check 52.0%, SLVT 9.4%, hold buffers 8.8%; scan shift pass"

@@ -152,3 +152,17 @@ Sign-off of the routed top
      - 1 short, VSS to ``net53265`` and ``net64323`` (M6, ``u_bank1``'s east edge)
    * - ir
      - static drop 1.76% on VDD and 1.74% on VSS at 177 mW, within 2.0%; the group reads FAIL only because the pending row for it no longer matched a failure, and the row is removed
+   * - constrained, exceptions, sdc
+     - pass
+   * - clocks
+     - port-register skew 92.4 ps at SS against 47.2 ps (341 of 1,574 over, worst ``u_request.fifo_credits[0]``), 75.8 ps at TT (25 over), 65.9 ps at FF (9 over); clock slew passes
+
+What failed or went unchecked
+=============================
+
+- The top is not signed off: setup -117.8 ps and hold -12.8 ps at SS, 779 slew pins, 1 LVS short, 38 router markers and port-register skew 92.4 ps, each in ``signoff/pending``. The DRC deck, rtl, bench, coverage and mutants were not run on this top (the RTL groups pass on the RTL freeze).
+- The routing, levels and goals groups were still running when this record was written, so they have no verdict here.
+- Flat timing fails as above; the bank's own paths pass in all four placements.
+- The box halving's deeper tree (87 ps later at SS, 1,453 more hold buffers) and the Vt ECO's own setup reading (-1,705.6 ps) were not traced.
+- The parts-of-20 variant's global route stage was stopped in its repair, so only its first global route was read.
+- The top's B0, the routed ECO on this top and release 1.0 were not run.
