@@ -161,7 +161,7 @@ What failed or went unchecked
 =============================
 
 - The top is not signed off: setup -117.8 ps and hold -12.8 ps at SS, 779 slew pins, 1 LVS short, 38 router markers and port-register skew 92.4 ps, each in ``signoff/pending``. The DRC deck, rtl, bench, coverage and mutants were not run on this top (the RTL groups pass on the RTL freeze).
-- The routing, levels and goals groups were still running when this record was written, so they have no verdict here.
+- Routing: 4 of 13 items pass (the router's shorts and spacing markers). Levels passes (it read FAIL only on its stale pending row, since removed). Goals is open, since its bench figures come from the bench group, which was left out. The whole run reads ``SIGNOFF FAIL texel_cache``: 15 passed; failed ir and levels (stale rows); open routing, lvs, slack, clocks, electrical, goals.
 - Flat timing fails as above; the bank's own paths pass in all four placements.
 - The box halving's deeper tree (87 ps later at SS, 1,453 more hold buffers) and the Vt ECO's own setup reading (-1,705.6 ps) were not traced.
 - The parts-of-20 variant's global route stage was stopped in its repair, so only its first global route was read.

@@ -27,7 +27,9 @@ The design is **not signed off**. The bank is signed off in A0 and B0; the top i
 | ir | static drop 1.76% on VDD and 1.74% on VSS at 177 mW, within 2.0% (the group read FAIL only on its stale pending row, since removed) |
 | constrained, exceptions, sdc | pass |
 | clocks | port-register skew 92.4 ps at SS against 47.2 ps (341 of 1,574 over), 75.8 ps at TT, 65.9 ps at FF; clock slew passes |
-| routing, levels, goals | no verdict: still running when this was written |
+| levels | pass (the group reads FAIL only on its stale pending row, since removed) |
+| routing | 4 of 13 items: the router's shorts on M2 to M6 and V6 (two to VSS) and spacing on M2, M4 and M5, most at `u_bank1`'s east edge |
+| goals | open: the bench figures that two goals judge come from the bench group, which this run left out |
 
 The project's size check passes (utilisation 52.0%, SLVT 9.4% of 68,435 cells, hold buffers 8.8% of cell area), scan shift passes through all 62 chains (23,086 flops, longest 439), and flat timing with the joined SPEF passes both shift sessions and the bank's own paths in all four placements, and fails on the top's own paths (func SS setup -91.0 ps at the miss landing gates, hold -12.8 ps between two landing entries), the fill data into `u_bank3` (-62.5 ps) and `u_bank1` (-17.3 ps), and at FF `u_bank1/texel[406]` into `north_staged[406]` (-3.1 ps); the top's own hold at FF went from -34.2 to -0.8 ps.
 
