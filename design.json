@@ -73,7 +73,9 @@
       "+test=ring_reset",
       "+test=ring_regs",
       "+test=fill_read",
-      "+test=credits"
+      "+test=credits",
+      "+test=ctrl_window",
+      "+test=ctrl_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -174,6 +174,12 @@ module texel_cache_tb;
   logic [63:0] tex_sideband_held;
   bit          req_taken = 0;
 
+  int unsigned watched_id = '1;     // texels of this quad are kept
+  logic [511:0] watched_data;
+  bit          watch_gaps = 0;
+  realtime     gap_times[$];         // edges with req_ready low, core domain out of reset
+  realtime     last_request_time = 0;
+
   bit          fill_awaited[logic [7:0]];   // line IDs requested since the last core reset and not yet filled
   int unsigned stray_fills = 0;
   longint      last_fill = -1;
@@ -287,6 +293,8 @@ module texel_cache_tb;
           accepted_t a;
           string mismatch;
           a = in_flight.pop_front();
+          if (a.id == watched_id)
+            watched_data = tex_data;
           mismatch = texel_quad::mismatch(a, tex_data, tex_sideband);
           if (mismatch != "")
             fail(mismatch);
@@ -359,6 +367,15 @@ module texel_cache_tb;
       tex_ready <= ($urandom_range(99) < tex_ready_pct);
     end
   end
+
+  always @(posedge clk)
+    if (l2req_valid && l2req_ready)
+      last_request_time = $realtime;
+
+  // With the cache idle and enabled, a low req_ready is an invalidate marker
+  always @(posedge clk)
+    if (monitor_on && watch_gaps && !core_in_reset && !req_ready)
+      gap_times.push_back($realtime);
 
   // STIMULUS HELPERS
   // Offer a quad and return the ID it will get
@@ -1953,6 +1970,449 @@ module texel_cache_tb;
     end
   endtask
 
+  // CONTROL WRITES ACROSS THE ACKNOWLEDGE WINDOW
+  // Fills come one cycle after each request. The first write of a pair sends a marker, and a quad on a fresh
+  // line is accepted right behind it, so that the line is valid after that marker. The second write's data word
+  // is placed at ring edge first + position, from two edges after the first, across the edge at which the first
+  // write's acknowledge clears the bit, and on. A try whose second data word comes before the line's quad was
+  // accepted is shown and not judged.
+  localparam int WINDOW_FIRST = 2;
+  localparam int WINDOW_LAST  = 8;
+  localparam int WINDOW_ROUNDS = 6;
+
+  int unsigned window_tries = 0;
+  int unsigned window_failed = 0;
+  int          offset_seen[int];
+
+  function automatic string request_name(bit snapshot);
+    if (snapshot)
+      return "SNAPSHOT";
+    return "INVALIDATE";
+  endfunction
+
+  task automatic poll_ctrl(logic [15:0] bit_mask, logic [15:0] first, int limit, output logic [15:0] value,
+                           output int polls);
+    value = first;
+    polls = 0;
+    while ((value & bit_mask) != 0 && polls < limit) begin
+      u_ring.read_at(CTRL, u_ring.edge_count + 3, value);
+      polls++;
+    end
+  endtask
+
+  task automatic read_snapshot(output int unsigned hits, output int unsigned misses);
+    logic [15:0] hit_lo;
+    logic [15:0] hit_hi;
+    logic [15:0] miss_lo;
+    logic [15:0] miss_hi;
+    u_ring.read(HIT_LO, hit_lo);
+    u_ring.read(HIT_HI, hit_hi);
+    u_ring.read(MISS_LO, miss_lo);
+    u_ring.read(MISS_HI, miss_hi);
+    hits = {hit_hi, hit_lo};
+    misses = {miss_hi, miss_lo};
+  endtask
+
+  // The line is fetched once more, and must come back with the contents of the current epoch. Where the write
+  // came before the line's quad was accepted, the line may legally hit, and the result is only shown.
+  task automatic check_refetch(logic [39:0] line, string where, bit judged, output bit failed);
+    int unsigned requests_before;
+    bit          missed;
+    failed = 0;
+    u_l2.forget_lines();
+    requests_before = u_l2.count_for(line);
+    epoch_first = u_l2.epoch - 1;
+    epoch_last = u_l2.epoch;
+    watched_id = offer(single_line_quad(line, 0));
+    drain();
+    epoch_first = u_l2.epoch;
+    missed = u_l2.count_for(line) != requests_before;
+    if (!judged) begin
+      if (missed)
+        $display("note: %s: before the line was looked up, not judged (missed)", where);
+      else
+        $display("note: %s: before the line was looked up, not judged (hit)", where);
+    end else if (!missed) begin
+      failed = 1;
+      fail($sformatf("%s: line %h, valid before the write, hit after INVALIDATE read 0 with no L2 request, and returned %s contents",
+                     where, line, watched_data === line_data(line, u_l2.epoch) ? "new" : "old"));
+    end else if (watched_data !== line_data(line, u_l2.epoch)) begin
+      failed = 1;
+      fail($sformatf("%s: line %h fetched again but returned other than the new contents", where, line));
+    end
+  endtask
+
+  task automatic window_try(bit snapshot, int position, int try_number, logic [39:0] resident[4],
+                            output bit failed);
+    logic [15:0] request_bit;
+    logic [15:0] behind;
+    logic [15:0] value;
+    logic [39:0] line;
+    longint      first_edge;
+    longint      second_edge;
+    longint      first_cycle;
+    longint      second_cycle;
+    realtime     second_time;
+    realtime     accept_time;
+    int          polls;
+    int          offset;
+    bit          marked;
+    string       where;
+    request_bit = snapshot ? SNAPSHOT : INVALIDATE;
+    line = line_address(try_number % 4, (try_number / 4) % SETS, 64'hB000 + try_number);
+    failed = 0;
+    marked = 0;
+    accept_time = 0;
+    while (u_ring.busy)
+      @(posedge ring_clk);
+    u_ring.busy = 1;
+    first_edge = u_ring.edge_count + 3;
+    second_edge = first_edge + position;
+    fork
+      begin
+        u_ring.post_word(u_ring.header(0, 1, 0, CTRL), first_edge - 1);
+        u_ring.post_word(ENABLE | request_bit, first_edge);
+        u_ring.post_word(u_ring.header(0, 1, 0, CTRL), first_edge + 1);
+        u_ring.post_word(ENABLE | request_bit, second_edge);
+        u_ring.read_at(CTRL, second_edge + 2, behind);
+        poll_ctrl(request_bit, behind, 30, value, polls);
+      end
+      begin
+        wait (u_ring.data_word_edge == second_edge);
+        second_time = u_ring.data_word_time;
+        second_cycle = cycle;
+      end
+      begin
+        wait (u_ring.data_word_edge == first_edge);
+        first_cycle = cycle;
+        if (snapshot) begin
+          // Four hits counted after the first copy
+          idle(7);
+          void'(offer_lines(4'hF, resident));
+        end else begin
+          repeat (40) begin
+            @(posedge clk);
+            if (!req_ready) begin
+              marked = 1;
+              break;
+            end
+          end
+          void'(offer(single_line_quad(line, 1)));
+          wait_requests(u_l2.total_requests + 1, "line behind the first marker");
+          accept_time = last_accept_time;
+          u_l2.epoch = u_l2.epoch + 1;
+        end
+      end
+    join
+    u_ring.busy = 0;
+    drain();
+
+    offset = int'(second_cycle - first_cycle);
+    where = $sformatf("%s written again at ring edge +%0d (clk edge +%0d), CTRL %h right behind",
+                      request_name(snapshot), position, offset, behind);
+    window_tries++;
+    if (!snapshot && !marked)
+      fail($sformatf("%s: no marker within 40 cycles of the first write", where));
+    if ((value & request_bit) != 0) begin
+      failed = 1;
+      fail($sformatf("%s: the bit still reads 1 after %0d polls", where, polls));
+    end else if (snapshot) begin
+      int unsigned hits;
+      int unsigned misses;
+      read_snapshot(hits, misses);
+      if (hits != used_lines - u_l2.requests || misses != u_l2.requests) begin
+        failed = 1;
+        fail($sformatf("%s: snapshot reads %0d hits and %0d misses, bench counts %0d and %0d", where, hits,
+                       misses, used_lines - u_l2.requests, u_l2.requests));
+      end
+    end else begin
+      check_refetch(line, where, second_time > accept_time, failed);
+    end
+    offset_seen[offset] = 1;
+    if (failed)
+      window_failed++;
+  endtask
+
+  task automatic window_sweep(bit snapshot, logic [39:0] resident[4]);
+    int unsigned failed_before;
+    int unsigned tries_before;
+    int unsigned try_number;
+    bit          failed;
+    string       offsets;
+    failed_before = window_failed;
+    tries_before = window_tries;
+    try_number = 0;
+    offset_seen.delete();
+    for (int round = 0; round < WINDOW_ROUNDS; round++)
+      for (int position = WINDOW_FIRST; position <= WINDOW_LAST; position++) begin
+        // Rounds start at other clk phases against the ring edges
+        idle(3 + 2 * round);
+        window_try(snapshot, position, try_number, resident, failed);
+        try_number++;
+      end
+    offsets = "";
+    foreach (offset_seen[o])
+      offsets = {offsets, $sformatf(" %0d", o)};
+    $display("%s window: %0d of %0d tries failed, second data word at clk edges%s after the first",
+             request_name(snapshot), window_failed - failed_before, window_tries - tries_before,
+             offsets);
+  endtask
+
+  task automatic run_ctrl_window();
+    logic [39:0] resident[4];
+    cycle_limit = 100000;
+    u_l2.delay_min = 1;
+    u_l2.delay_max = 1;
+    gap_pct = 0;
+    tex_ready_pct = 100;
+
+    window_sweep(0, resident);
+
+    for (int b = 0; b < 4; b++)
+      resident[b] = line_address(b, 15, 64'hB800);
+    void'(offer_lines(4'hF, resident));
+    drain();
+    window_sweep(1, resident);
+
+    if (window_failed != 0)
+      fail($sformatf("%0d of %0d writes of 1 in the acknowledge window were lost", window_failed, window_tries));
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    finish_test();
+  endtask
+
+  // CONTROL WRITES AFTER A CORE RESET
+  // The write's header goes before the reset, and its data word at ring edge position after the last ring
+  // edge before rst_n falls. rst_n is low for 5 cycles, so the sweep runs from inside the reset, across the
+  // span in which the ring domain has not yet seen the reset or still sees it, and on. With held set, an
+  // invalidate is held behind pinned ways when the reset begins.
+  localparam int RESET_FIRST = 2;
+  localparam int RESET_LAST  = 9;
+  localparam int RESET_ROUNDS = 5;
+  localparam int RESET_SETTLE = 4;    // clk edges after rst_n rises in which a data word may be dropped
+
+  int unsigned reset_tries = 0;
+  int unsigned reset_failed = 0;
+
+  // Three misses pin set 13 of bank 2 behind held fills, six more wait, and INVALIDATE is written
+  task automatic hold_invalidate(longint tag_base);
+    logic [39:0] lines[4];
+    logic [15:0] value;
+    int unsigned requests_before;
+    requests_before = u_l2.total_requests;
+    for (int n = 0; n < WAYS + 6; n++) begin
+      lines[2] = line_address(2, 13, tag_base + n);
+      u_l2.held[lines[2]] = 1;
+      void'(offer_lines(4'b0100, lines));
+    end
+    wait_requests(requests_before + WAYS, "pinning a set before the reset");
+    idle(40);
+    u_ring.write(CTRL, ENABLE | INVALIDATE);
+    u_ring.read(CTRL, value);
+    if ((value & INVALIDATE) == 0)
+      fail("INVALIDATE reads 0 with its marker held behind pinned ways");
+  endtask
+
+  // Quads still waiting at the request port are taken back while the core domain is in reset
+  task automatic withdraw_offers();
+    @(negedge clk);
+    offered.delete();
+    req_valid <= 0;
+  endtask
+
+  task automatic reset_try(bit snapshot, bit held, int position, int phase, int try_number, output bit failed);
+    logic [15:0] request_bit;
+    logic [15:0] behind;
+    logic [15:0] value;
+    logic [39:0] lines[4];
+    longint      data_edge;
+    longint      rise_cycle;
+    longint      data_cycle;
+    realtime     data_time;
+    realtime     accept_time;
+    realtime     request_time;
+    int unsigned requests_before;
+    int          polls;
+    int          offset;
+    bit          go;
+    string       where;
+    request_bit = snapshot ? SNAPSHOT : INVALIDATE;
+    for (int b = 0; b < 4; b++)
+      lines[b] = line_address(b, (try_number + 3 * b) % 12, 64'hC000 + try_number);
+    failed = 0;
+    go = 0;
+    if (held)
+      hold_invalidate(64'hC800 + 8 * try_number);
+
+    while (u_ring.busy)
+      @(posedge ring_clk);
+    u_ring.busy = 1;
+    fork
+      begin
+        u_ring.post_word(u_ring.header(0, 1, 0, CTRL), u_ring.edge_count + 2);
+        repeat (phase)
+          @(negedge clk);
+        go = 1;
+        wait (!rst_n);
+        data_edge = u_ring.edge_count + position;
+        u_ring.post_word(ENABLE | request_bit, data_edge);
+        u_ring.read_at(CTRL, data_edge + 2, behind);
+        poll_ctrl(request_bit, behind, 40, value, polls);
+      end
+      begin
+        wait (!rst_n);
+        wait (u_ring.data_word_edge == data_edge);
+        data_time = u_ring.data_word_time;
+        data_cycle = cycle;
+      end
+      begin
+        wait (go);
+        fork
+          core_reset(5);
+          begin
+            wait (core_low_edges >= 4);
+            withdraw_offers();
+            void'(offer_lines(snapshot ? 4'hF : 4'h1, lines));
+          end
+        join
+        rise_cycle = cycle;
+        requests_before = u_l2.total_requests;
+        // The four banks look an idle quad up in one cycle, so its first request shows every lookup done
+        wait_requests(requests_before + 1, "lines after the reset");
+        accept_time = last_accept_time;
+        request_time = last_request_time;
+        if (snapshot)
+          wait_requests(requests_before + 4, "lines after the reset");
+        else
+          u_l2.epoch = u_l2.epoch + 1;
+      end
+    join
+    u_ring.busy = 0;
+    drain();
+    u_l2.held.delete();
+
+    offset = int'(data_cycle - rise_cycle);
+    where = $sformatf("%s written at ring edge +%0d after rst_n fell (clk edge +%0d after it rose), CTRL %h right behind",
+                      request_name(snapshot), position, offset, behind);
+    if (held)
+      where = {where, ", invalidate held at the reset"};
+    reset_tries++;
+    if ((value & request_bit) != 0) begin
+      failed = 1;
+      fail($sformatf("%s: the bit still reads 1 after %0d polls", where, polls));
+    end else if (snapshot) begin
+      int unsigned hits;
+      int unsigned misses;
+      read_snapshot(hits, misses);
+      // Before the first request the copy may lack some of the four misses
+      if (offset <= RESET_SETTLE)
+        $display("note: %s: inside the reset, not judged (%0d hits, %0d misses)", where, hits, misses);
+      else if (hits != 0 || misses > 4 || (data_time > request_time && misses != 4)) begin
+        failed = 1;
+        fail($sformatf("%s: snapshot reads %0d hits and %0d misses, expected 0 and 4", where, hits, misses));
+      end
+    end else begin
+      check_refetch(lines[0], where, offset > RESET_SETTLE && data_time > accept_time, failed);
+    end
+    if (failed)
+      reset_failed++;
+  endtask
+
+  // A request in progress at a core reset is dropped: the bit reads 0 soon after, no marker follows, and a
+  // line fetched in the first cycle after the reset stays valid
+  task automatic reset_drops_request(int try_number);
+    logic [39:0] lines[4];
+    logic [15:0] value;
+    realtime     rise_time;
+    longint      ring_start;
+    int unsigned requests_before;
+    lines[0] = line_address(0, 14, 64'hCF00 + try_number);
+    hold_invalidate(64'hCE00 + 8 * try_number);
+    idle(try_number);
+    gap_times.delete();
+    watch_gaps = 1;
+    fork
+      core_reset(5);
+      begin
+        wait (core_low_edges >= 4);
+        withdraw_offers();
+        void'(offer_lines(4'h1, lines));
+      end
+    join
+    rise_time = $realtime;
+    ring_start = u_ring.edge_count;
+    wait_requests(u_l2.total_requests + 1, "line fetched after the reset");
+
+    while (u_ring.busy)
+      @(posedge ring_clk);
+    u_ring.busy = 1;
+    do
+      u_ring.read_at(CTRL, u_ring.edge_count + 3, value);
+    while ((value & INVALIDATE) != 0 && u_ring.edge_count - ring_start < 40);
+    u_ring.busy = 0;
+    if ((value & INVALIDATE) != 0)
+      fail($sformatf("held invalidate %0d: INVALIDATE still reads 1 %0d ring cycles after a core reset",
+                     try_number, u_ring.edge_count - ring_start));
+
+    idle(40);
+    watch_gaps = 0;
+    foreach (gap_times[i])
+      if (edges_after(rise_time, gap_times[i]) > RESET_SETTLE) begin
+        fail($sformatf("held invalidate %0d: req_ready low at clk edge +%0d after the reset, a marker from before it",
+                       try_number, edges_after(rise_time, gap_times[i])));
+        break;
+      end
+
+    requests_before = u_l2.requests;
+    void'(offer_lines(4'h1, lines));
+    drain();
+    u_l2.held.delete();
+    if (u_l2.requests != requests_before)
+      fail($sformatf("held invalidate %0d: line %h fetched after the reset missed again", try_number, lines[0]));
+  endtask
+
+  task automatic reset_sweep(bit snapshot, bit held);
+    int unsigned failed_before;
+    int unsigned tries_before;
+    int unsigned try_number;
+    bit          failed;
+    string       held_text;
+    failed_before = reset_failed;
+    tries_before = reset_tries;
+    try_number = 80 * snapshot + 40 * held;
+    for (int round = 0; round < RESET_ROUNDS; round++)
+      for (int position = RESET_FIRST; position <= RESET_LAST; position++) begin
+        reset_try(snapshot, held, position, round, try_number, failed);
+        try_number++;
+      end
+    held_text = "";
+    if (held)
+      held_text = ", invalidate held";
+    $display("%s after a core reset%s: %0d of %0d tries failed", request_name(snapshot), held_text,
+             reset_failed - failed_before, reset_tries - tries_before);
+  endtask
+
+  task automatic run_ctrl_reset();
+    cycle_limit = 100000;
+    u_l2.delay_min = 1;
+    u_l2.delay_max = 1;
+    gap_pct = 0;
+    tex_ready_pct = 100;
+
+    for (int n = 0; n < 4; n++)
+      reset_drops_request(n);
+
+    reset_sweep(0, 0);
+    reset_sweep(0, 1);
+    reset_sweep(1, 0);
+    reset_sweep(1, 1);
+    if (reset_failed != 0)
+      fail($sformatf("%0d of %0d writes of 1 after a core reset were lost", reset_failed, reset_tries));
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    finish_test();
+  endtask
+
   initial begin
     int unsigned seed;
     void'($value$plusargs("test=%s", test));
@@ -1972,6 +2432,8 @@ module texel_cache_tb;
       "ring_regs":    run_ring_regs();
       "fill_read":    run_fill_read();
       "credits":      run_credits();
+      "ctrl_window":  run_ctrl_window();
+      "ctrl_reset":   run_ctrl_reset();
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();

@@ -25,6 +25,7 @@ module texel_ring_agent (
   int unsigned words_out = 0;
   logic [15:0] word_seen[int unsigned];
   realtime     data_word_time;
+  longint      data_word_edge;
 
   bit          want_header = 1;
   bit          read_here;
@@ -103,6 +104,7 @@ module texel_ring_agent (
       end else begin
         e.any = read_here;
         data_word_time = $realtime;
+        data_word_edge = edge_count;
       end
       want_header = !want_header;
       expected.push_back(e);
@@ -162,6 +164,48 @@ module texel_ring_agent (
   task automatic write(logic [6:0] addr, logic [15:0] value);
     logic [15:0] echo;
     access(0, 1, 0, addr, value, echo);
+  endtask
+
+  // POSTED WORDS
+  // A word for edge at is driven at the falling edge before it and left on the port. The caller holds busy,
+  // and ends a sequence with post_end. Header and data word may be any number of edges apart.
+  task automatic post_word(logic [15:0] word, longint at);
+    @(negedge ring_clk);
+    while (edge_count < at - 1) begin
+      ring_in_valid = 0;
+      ring_in_data = 16'($urandom);
+      @(negedge ring_clk);
+    end
+    if (edge_count != at - 1)
+      fail($sformatf("word %h posted for ring edge %0d at edge %0d", word, at, edge_count + 1));
+    ring_in_valid = 1;
+    ring_in_data = word;
+  endtask
+
+  task automatic post_end();
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = 16'($urandom);
+  endtask
+
+  // Read whose data word is sampled at edge at, header one edge before
+  task automatic read_at(logic [6:0] addr, longint at, output logic [15:0] value);
+    int unsigned target;
+    post_word(header(0, 0, 0, addr), at - 1);
+    post_word(16'($urandom), at);
+    post_end();
+    target = words_in;
+    repeat (4) begin
+      if (words_out >= target)
+        break;
+      @(posedge ring_clk);
+    end
+    if (words_out < target || !word_seen.exists(target)) begin
+      fail($sformatf("no response to the read of register %h at ring edge %0d", addr, at));
+      value = 16'hxxxx;
+    end else begin
+      value = word_seen[target];
+    end
   endtask
 
   // A packet sent while the node is in reset, which must vanish
