@@ -37,7 +37,7 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Each reset is synchronised to its own clock by a two-stage synchroniser and then passes through one level of distribution registers, in the top for the top's logic and in each bank for the bank's. The top's core domain has one such register for each region and one that masks the valid outputs, all loaded at the same edge from the same synchroniser stage. The internal reset of a domain therefore asserts and deasserts at the third rising edge of its clock after the port changes, give or take one edge for the synchroniser. A reset must be held low for at least 5 cycles of its clock, and that clock must run.
+Each reset is synchronised to its own clock by a two-stage synchroniser and then passes through one level of distribution registers, in the top for the top's logic and in each bank for the bank's. The top's core domain has one such register for each region and one that masks the valid outputs, all loaded at the same edge from the same synchroniser stage. The internal reset of a domain therefore asserts and deasserts at the third rising edge of its clock after the port changes, give or take one edge for the synchroniser. A reset must be held low for at least 5 cycles of its clock, and that clock must run. With ``ring_clk`` slower than 5 ns, a core reset must also last at least one ``ring_clk`` cycle.
 
 While the core domain is in reset:
 
@@ -45,7 +45,7 @@ While the core domain is in reset:
 - Fills that arrive are dropped.
 - Every quad in flight is discarded, every line is invalid, every reference count and pending bit is clear, and the hit and miss counters and their snapshot read zero.
 
-While the ring domain is in reset, ``ring_out_valid`` is low and ring words that arrive are dropped. The ring registers return to their reset values.
+While the ring domain is in reset, ``ring_out_valid`` is low and ring words that arrive are dropped. A word that arrives before the domain's internal reset asserts leaves normally. The ring registers return to their reset values.
 
 The first cycle after a domain's internal reset ends is an ordinary cycle. ``req_ready`` is high in that cycle if the cache is enabled, and a request held valid across the reset is accepted at its closing edge.
 
@@ -120,7 +120,7 @@ Quads leave in acceptance order, one per transfer. Texel ``t`` of a quad is word
 
 The data returned for a line is the data of the fill that answered the miss which brought the line in. The L2 may return fills in any order and after any delay.
 
-With every line a hit, nothing queued ahead and ``tex_ready`` high, a quad's texel transfer completes 11 cycles after its request transfer (the specification's limit is 13). With all hits and ``tex_ready`` high, one quad leaves in every cycle.
+With every line a hit, nothing queued ahead and ``tex_ready`` high, a quad's texel transfer (also a quad with no valid slot) completes 11 cycles after its request transfer (the specification's limit is 13). With all hits and ``tex_ready`` high, one quad leaves in every cycle.
 
 ``tex_ready`` may be low for any time. The cache then stops accepting requests once its queues fill, and loses nothing.
 
@@ -195,7 +195,7 @@ Register ring (south)
      - out
      - the word
 
-Both are on ``ring_clk``. The ring carries packets of two words, a header and then a data word, which may be separated by idle cycles. After a ring reset the first valid word is a header. Every word leaves the node exactly two ``ring_clk`` cycles after it arrives, in arrival order.
+Both are on ``ring_clk``. The ring carries packets of two words, a header and then a data word, which may be separated by idle cycles. After a ring reset the first valid word is a header. Every word leaves the node exactly two ``ring_clk`` cycles after it arrives (a word sampled at edge n is presented for the next node to sample at edge n + 2), in arrival order.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -238,13 +238,13 @@ A request whose hop count is not zero leaves with the count less one and its dat
      - 1 INVALIDATE
      - read, write 1
      - 0
-     - writing 1 starts invalidate-all, and the bit reads 1 from the write until the marker has entered the lookup stream of all four banks
+     - writing 1 starts invalidate-all, and the bit reads 1 from the write until a marker sent after the write has entered the lookup stream of all four banks and the ring domain has seen it
    * -
      -
      - 2 SNAPSHOT
      - read, write 1
      - 0
-     - writing 1 copies both counters into the snapshot; reads 1 until done
+     - writing 1 copies both counters at an edge after the write, and reads 1 until that copy can be read
    * - 0x01
      - STATUS
      - 0 CORE_READY
@@ -276,9 +276,9 @@ A request whose hop count is not zero leaves with the count less one and its dat
      - 0
      - miss count snapshot, bits 31:16
 
-Unlisted bits and addresses read zero and ignore writes. Writing 0 to INVALIDATE or SNAPSHOT has no effect, and writing 1 while the bit reads 1 starts nothing new.
+Unlisted bits and addresses read zero and ignore writes. Writing 0 to INVALIDATE or SNAPSHOT has no effect, and a write of 1 while the bit reads 1 is covered in the same way.
 
-The hit and miss counters are 32 bits wide, in the core domain, and wrap. Each valid slot of each accepted quad adds one to exactly one of them when its lookup completes: the hit counter if the line was valid (pending or not), the miss counter if a line was allocated. Invalidate markers count nothing. A snapshot copies both counters at the same edge. A read of a counter register while a snapshot is in progress, or while the core domain is in reset, returns an undefined value.
+The hit and miss counters are 32 bits wide, in the core domain, and wrap. Each valid slot of each accepted quad adds one to exactly one of them: the hit counter if the line was valid (pending or not), the miss counter if a line was allocated. A quad's slots are counted together, in acceptance order, once every bank has looked the quad up, so a completed lookup stays uncounted while an older quad waits for a way in another bank. Invalidate markers count nothing. A snapshot copies both counters at the same edge. A read of a counter register while a snapshot is in progress, or while the core domain is in reset, returns an undefined value.
 
 ENABLE is seen by the core domain within 4 ``clk`` cycles of the write's data word arriving. Clearing it stops acceptance only. Quads already accepted complete and leave, fills are still taken, and a pending invalidate marker is still sent.
 
@@ -287,15 +287,16 @@ Invalidate-all
 
 The core domain sends an invalidate marker into the lookup stream, between two quads, in a cycle in which no quad is accepted. Every quad accepted before the marker is looked up against the line state from before it. The marker clears the valid bit of every line in every bank. Lines that are pending or held by quads keep their data, pending bit and count, and still serve the quads that looked them up before the marker, and their fills are still written.
 
-The marker needs a lookup credit in every bank. While misses stall the request stage it waits with the quads, so the time from the write to the marker has no bound. INVALIDATE reads 1 from the write until the marker has entered the lookup stream of all four banks. Software that has changed memory polls CTRL until INVALIDATE reads 0 before it starts a draw that must see the new data. Every quad accepted after that read misses on every line that was valid before the write, and each such miss makes a new L2 request. The marker is sent whether ENABLE is set or not.
+The marker needs a lookup credit in every bank. While misses stall the request stage it waits with the quads, so the time from the write to the marker has no bound. INVALIDATE reads 1 from the write until a marker sent after the write has entered the lookup stream of all four banks and the ring domain has seen it. The bit drops some cycles after the marker, because the acknowledgement crosses back to ``ring_clk``. Software that has changed memory polls CTRL until INVALIDATE reads 0 before it starts a draw that must see the new data. Every quad accepted after that read misses on every line that was valid before the write, and each such miss makes a new L2 request. The marker is sent whether ENABLE is set or not.
 
 Crossings and partial resets
 ----------------------------
 
 The ring-to-core requests (invalidate and snapshot) and their acknowledgements return to idle when either domain is reset:
 
-- A core reset drops a request in progress. INVALIDATE and SNAPSHOT read 0 once the ring domain has seen the core reset, and the request is not applied after the core reset ends. Its effect is covered by the reset, which invalidates every line and clears the counters.
-- A ring reset clears INVALIDATE and SNAPSHOT. A request in progress may or may not be applied. No request is applied that was not written, and none is applied twice.
+- A core reset drops a request in progress. The request is not applied after the core reset ends, and its effect is covered by the reset, which invalidates every line and clears the counters. INVALIDATE and SNAPSHOT read 0 for it once the ring domain has seen the core reset and the core's acknowledgement after it, a few ``ring_clk`` cycles after CORE_READY reads 1 again.
+- A write whose data word arrives while the core domain is in reset may be dropped or applied after the reset. One that arrives after the internal reset has ended is applied.
+- A ring reset clears INVALIDATE and SNAPSHOT. A request in progress may or may not be applied, and if it is, then before the ring domain leaves reset. No request is applied that was not written, and none is applied twice.
 - ENABLE returns to 1 at the first ``ring_clk`` edge at which the ring domain's reset acts, which is the fourth after ``ring_rst_n`` falls, give or take one. It reaches the request stage through a two-stage synchroniser, so a waiting request is accepted at the third ``clk`` edge after that ``ring_clk`` edge, or at the fourth if the first stage misses the change.
 - ENABLE is held in the ring domain, so a core reset leaves it as software last wrote it. With ENABLE clear, ``req_ready`` stays low after a core reset until ENABLE is written 1.
 - Whatever ENABLE holds, a ring reset lets the accepted quads finish and a core reset discards them.
@@ -335,9 +336,9 @@ Ordering cases
    * - ring reset alone with ENABLE clear
      - ENABLE returns to 1, and a waiting request is accepted within 4 ``clk`` cycles of the ring domain's reset acting
    * - invalidate while misses stall the request stage
-     - INVALIDATE reads 1 until the marker is in the lookup stream, and quads accepted after it reads 0 miss on every line that was valid before the write
+     - INVALIDATE reads 1 until a marker sent after the write has entered the lookup stream of all four banks and the ring domain has seen it, and quads accepted after it reads 0 miss on every line that was valid before the write
    * - invalidate with ENABLE clear
-     - the marker is still sent, and INVALIDATE reads 0 once it is in the stream
+     - the marker is still sent, and INVALIDATE reads 0 once it has entered the lookup stream of all four banks and the ring domain has seen it
    * - L2 answer to a request from before a core reset
      - discarded by the L2 port, because the cache would write it into a new line that holds the same line ID
    * - first access after each reset

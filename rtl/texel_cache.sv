@@ -120,14 +120,16 @@ module texel_cache (
 
   // RING CROSSINGS
   logic              core_ready;
+  logic              core_ready_stage;
+  logic              ring_active;
+  logic              invalidate_toggle;
   logic              invalidate_request;
   logic              invalidate_pending;
   logic              invalidate_acknowledge;
-  logic              invalidate_armed;
+  logic              snapshot_toggle;
   logic              snapshot_request;
   logic              snapshot_start;
   logic              snapshot_acknowledge;
-  logic              snapshot_armed;
   logic [31:0]       hit_snapshot;
   logic [31:0]       miss_snapshot;
 
@@ -515,34 +517,46 @@ module texel_cache (
     .q   (enable_sync)
   );
 
+  texel_sync u_ring_active_sync (
+    .clk (clk),
+    .d   (ring_reset_n),
+    .q   (ring_active)
+  );
+
+  // CORE_READY rises two cycles after a core reset ends, so that it stays low for longer than a ring cycle
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_ready_stage <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      core_ready_stage <= 1'b1;
+      core_ready <= core_ready_stage;
+    end
+  end
+
   texel_cache_handshake u_invalidate (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .ready       (core_ready),
+    .ring_active (ring_active),
+    .toggle      (invalidate_toggle),
     .request     (invalidate_request),
     .apply       (invalidate_pending),
     .done        (marker_send),
-    .acknowledge (invalidate_acknowledge),
-    .armed       (invalidate_armed)
+    .acknowledge (invalidate_acknowledge)
   );
 
   texel_cache_handshake u_snapshot (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .ready       (core_ready),
+    .ring_active (ring_active),
+    .toggle      (snapshot_toggle),
     .request     (snapshot_request),
     .apply       (snapshot_start),
     .done        (snapshot_start),
-    .acknowledge (snapshot_acknowledge),
-    .armed       (snapshot_armed)
+    .acknowledge (snapshot_acknowledge)
   );
-
-  // CORE_READY stays low until both crossings are idle after a core reset
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= invalidate_armed && snapshot_armed;
-    end
-  end
 
   // RING NODE
   texel_cache_ring_node u_ring_node (
@@ -553,7 +567,9 @@ module texel_cache (
     .ring_out_valid         (ring_out_valid),
     .ring_out_data          (ring_out_data),
     .enable                 (enable),
+    .invalidate_toggle      (invalidate_toggle),
     .invalidate_request     (invalidate_request),
+    .snapshot_toggle        (snapshot_toggle),
     .snapshot_request       (snapshot_request),
     .core_ready             (core_ready),
     .invalidate_acknowledge (invalidate_acknowledge),

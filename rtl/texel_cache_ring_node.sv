@@ -9,7 +9,9 @@ module texel_cache_ring_node (
   output logic [15:0] ring_out_data,
 
   output logic        enable,
+  output logic        invalidate_toggle,
   output logic        invalidate_request,
+  output logic        snapshot_toggle,
   output logic        snapshot_request,
   input  logic        core_ready,
   input  logic        invalidate_acknowledge,
@@ -42,12 +44,17 @@ module texel_cache_ring_node (
   logic [15:0] held_data;
   logic        held_read;
 
+  logic        ring_ready;
   logic        invalidate;
   logic        snapshot;
   logic        invalidate_set;
   logic        snapshot_set;
+  logic        invalidate_raise;
+  logic        snapshot_raise;
   logic        invalidate_done;
   logic        snapshot_done;
+  logic        invalidate_again;   // written while a request was raised
+  logic        snapshot_again;
   logic [31:0] hit_copy;
   logic [31:0] miss_copy;
   logic [15:0] read_value;
@@ -142,8 +149,6 @@ module texel_cache_ring_node (
   // CTRL
   assign invalidate_set = execute_write && target_address == ADDR_CTRL && ring_in_data[1];
   assign snapshot_set = execute_write && target_address == ADDR_CTRL && ring_in_data[2];
-  assign invalidate_done = invalidate_request && invalidate_acknowledge_sync;
-  assign snapshot_done = snapshot_request && snapshot_acknowledge_sync;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -153,41 +158,74 @@ module texel_cache_ring_node (
     end
   end
 
-  // REQUESTS TO THE CORE
-  // A core reset clears both commands, and a new request waits until the previous acknowledge has dropped.
+  // WRITE TOGGLES
+  // Every write of 1 changes its toggle, which the core follows through its own resets. A reset of this domain
+  // returns the toggles to zero two cycles after it asserts, once the core sees the reset, so that change is no write.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || !core_ready_sync) begin
+    ring_ready <= ring_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_ready) begin
+      invalidate_toggle <= 1'b0;
+      snapshot_toggle <= 1'b0;
+    end else begin
+      if (invalidate_set) begin
+        invalidate_toggle <= !invalidate_toggle;
+      end
+      if (snapshot_set) begin
+        snapshot_toggle <= !snapshot_toggle;
+      end
+    end
+  end
+
+  // STATUS REQUESTS
+  // A request is raised a cycle after the writes it asks about. An acknowledge of a request that was
+  // already raised at a write may predate that write, so the bit then asks once more.
+  assign invalidate_raise = invalidate && !invalidate_request && !invalidate_acknowledge_sync;
+  assign snapshot_raise = snapshot && !snapshot_request && !snapshot_acknowledge_sync;
+  assign invalidate_done = invalidate_request && invalidate_acknowledge_sync && core_ready_sync;
+  assign snapshot_done = snapshot_request && snapshot_acknowledge_sync && core_ready_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       invalidate <= 1'b0;
+      invalidate_again <= 1'b0;
+      invalidate_request <= 1'b0;
+    end else if (invalidate_done) begin
+      invalidate <= invalidate_again || invalidate_set;
+      invalidate_again <= 1'b0;
       invalidate_request <= 1'b0;
     end else begin
-      if (invalidate_done) begin
-        invalidate <= 1'b0;
-      end else if (invalidate_set) begin
+      if (invalidate_set) begin
         invalidate <= 1'b1;
       end
-
-      if (invalidate_done) begin
-        invalidate_request <= 1'b0;
-      end else if (invalidate && !invalidate_acknowledge_sync) begin
+      if (invalidate_set && (invalidate_request || invalidate_raise)) begin
+        invalidate_again <= 1'b1;
+      end
+      if (invalidate_raise) begin
         invalidate_request <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || !core_ready_sync) begin
+    if (!ring_rst_n) begin
       snapshot <= 1'b0;
+      snapshot_again <= 1'b0;
+      snapshot_request <= 1'b0;
+    end else if (snapshot_done) begin
+      snapshot <= snapshot_again || snapshot_set;
+      snapshot_again <= 1'b0;
       snapshot_request <= 1'b0;
     end else begin
-      if (snapshot_done) begin
-        snapshot <= 1'b0;
-      end else if (snapshot_set) begin
+      if (snapshot_set) begin
         snapshot <= 1'b1;
       end
-
-      if (snapshot_done) begin
-        snapshot_request <= 1'b0;
-      end else if (snapshot && !snapshot_acknowledge_sync) begin
+      if (snapshot_set && (snapshot_request || snapshot_raise)) begin
+        snapshot_again <= 1'b1;
+      end
+      if (snapshot_raise) begin
         snapshot_request <= 1'b1;
       end
     end
@@ -195,6 +233,7 @@ module texel_cache_ring_node (
 
   // SNAPSHOT COPY
   // The core holds its snapshot while it acknowledges, so the copy is taken only on the synchronised acknowledge.
+  // The core acknowledges only after CORE_READY rises, and this domain has then seen the reset that clears the copy.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || !core_ready_sync) begin
       hit_copy <= '0;

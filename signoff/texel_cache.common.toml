@@ -19,22 +19,22 @@ reason = "the top's own flops are swapped and stitched into chains 44 to 61 afte
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_ready", "enable", "invalidate_acknowledge", "invalidate_request", "snapshot_acknowledge", "snapshot_request"]
-reason = "single-bit levels and handshake edges between clk and ring_clk, each through a two-stage texel_sync"
+from = ["core_ready", "enable", "invalidate_acknowledge", "invalidate_request", "invalidate_toggle", "ring_reset_n", "snapshot_acknowledge", "snapshot_request", "snapshot_toggle"]
+reason = "single-bit levels, write toggles and handshake edges between clk and ring_clk, each through a two-stage texel_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously at the port and released through its synchroniser"
+reason = "the core reset is asynchronous at the port, and both its edges pass its two-stage synchroniser before any core-clock flop sees them"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the ring reset is asserted asynchronously at the port and released through its synchroniser"
+reason = "the ring reset is asynchronous at the port, and both its edges pass its two-stage synchroniser before any ring-clock flop sees them"
 
 [[crossing]]
 scheme = "qualified"

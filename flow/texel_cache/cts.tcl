@@ -744,8 +744,8 @@ estimate_parasitics -placement
 # PORT REGISTER SKEW
 # Port registers on the ungated tree that arrive more than 30 ps off the ports' mean are hung on
 # the tree net among the 16 nearest within 40 um that brings them closest to it. The release top
-# had 198 of 1,552 port registers over sign-off's 47 ps. Without the distance bound, the first run
-# hung core_rst_n and invalidate_armed on taps that gave them 289 and 295 ps of clock slew.
+# had 198 of 1,552 port registers over sign-off's 47 ps. Without the distance bound, registers were
+# hung on far taps that gave them nearly 300 ps of clock slew.
 set port_times [port_arrivals $port_flops]
 set port_target [port_mean $port_times]
 set candidates {}
