@@ -6,7 +6,7 @@ CHECK_BANK_DIR := $(BUILD)/texel_bank
 CHECK_TOP_DIR  := $(BUILD)/texel_cache
 
 .PHONY: checks check-reset check-scan-bank check-scan-top check-size-bank check-size-top \
-        check-flat-timing check-flat-timing-placed check-channels \
+        check-flat-timing check-flat-timing-b0 check-flat-timing-placed check-channels \
         check-reset-negative check-scan-negative check-size-negative check-flat-timing-negative \
         check-channels-negative check-flat-timing-bank-negative check-flat-timing-join-negative \
         check-flat-timing-annotation-negative check-stale-fill-negative
@@ -71,12 +71,30 @@ check-size-negative:
 # FLAT TIMING
 # Both levels' final netlists and SPEF, the top's SDC for each mode, one corner a session. ASAP7 has
 # one RC set, so the slow corner's max RC and the fast corner's min RC are the same extraction.
-FLAT_TOP_NETLIST  ?= $(CHECK_TOP_DIR)/final.v
-FLAT_BANK_NETLIST ?= $(CHECK_BANK_DIR)/final.v
-FLAT_TOP_SPEF_SS  ?= $(CHECK_TOP_DIR)/final.spef
-FLAT_TOP_SPEF_FF  ?= $(CHECK_TOP_DIR)/final.spef
-FLAT_BANK_SPEF_SS ?= $(CHECK_BANK_DIR)/final.spef
-FLAT_BANK_SPEF_FF ?= $(CHECK_BANK_DIR)/final.spef
+# FLAT_REVISION=B0 times both levels' B0 databases against the B0 constraints. The bank's B0 SDC
+# changes only the hold uncertainty and the transition limit, as the top's does, so the top's B0
+# SDC holds both levels' B0 limits.
+FLAT_REVISION ?= A0
+ifeq ($(FLAT_REVISION),B0)
+FLAT_TOP_DIR  := $(TOP_B0_DIR)
+FLAT_BANK_DIR := $(B0_DIR)
+FLAT_SDC      := constraints/texel_cache.b0
+FLAT_ENV      := FLAT_DIR=$(TOP_B0_DIR)/checks/flat
+else ifeq ($(FLAT_REVISION),A0)
+FLAT_TOP_DIR  := $(CHECK_TOP_DIR)
+FLAT_BANK_DIR := $(CHECK_BANK_DIR)
+FLAT_SDC      := constraints/texel_cache
+FLAT_ENV      :=
+else
+$(error FLAT_REVISION must be A0 or B0)
+endif
+
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_DIR)/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_DIR)/final.v
+FLAT_TOP_SPEF_SS  ?= $(FLAT_TOP_DIR)/final.spef
+FLAT_TOP_SPEF_FF  ?= $(FLAT_TOP_DIR)/final.spef
+FLAT_BANK_SPEF_SS ?= $(FLAT_BANK_DIR)/final.spef
+FLAT_BANK_SPEF_FF ?= $(FLAT_BANK_DIR)/final.spef
 
 flat_liberty = $(foreach vt,LVT SLVT,$(addprefix $(BANK_LIB)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib \
     INVBUF_$(vt)_$(1)_nldm_220122.lib OA_$(vt)_$(1)_nldm_211120.lib SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -85,17 +103,20 @@ flat_liberty = $(foreach vt,LVT SLVT,$(addprefix $(BANK_LIB)/asap7sc7p5t_,AO_$(v
 
 # $(1) mode, $(2) corner, $(3) netlist and SPEF prefix (FLAT or PLACED)
 flat_session = scripts/flat_timing.sh $(1) $(2) $($(3)_TOP_NETLIST) $($(3)_BANK_NETLIST) \
-    $($(3)_TOP_SPEF_$(2)) $($(3)_BANK_SPEF_$(2)) constraints/texel_cache.$(1).sdc $(call flat_liberty,$(2))
+    $($(3)_TOP_SPEF_$(2)) $($(3)_BANK_SPEF_$(2)) $(FLAT_SDC).$(1).sdc $(call flat_liberty,$(2))
 
 # The four sessions run side by side, each in its own log.
 check-flat-timing: $(BANK_LIB)/.unpacked
 	status=0; \
-	$(call flat_session,func,SS,FLAT) & func_ss=$$!; \
-	$(call flat_session,func,FF,FLAT) & func_ff=$$!; \
-	$(call flat_session,shift,SS,FLAT) & shift_ss=$$!; \
-	$(call flat_session,shift,FF,FLAT) & shift_ff=$$!; \
+	$(FLAT_ENV) $(call flat_session,func,SS,FLAT) & func_ss=$$!; \
+	$(FLAT_ENV) $(call flat_session,func,FF,FLAT) & func_ff=$$!; \
+	$(FLAT_ENV) $(call flat_session,shift,SS,FLAT) & shift_ss=$$!; \
+	$(FLAT_ENV) $(call flat_session,shift,FF,FLAT) & shift_ff=$$!; \
 	for session in $$func_ss $$func_ff $$shift_ss $$shift_ff; do wait $$session || status=1; done; \
 	exit $$status
+
+check-flat-timing-b0:
+	$(MAKE) check-flat-timing FLAT_REVISION=B0
 
 # Before routing, the placed databases stand in with estimated parasitics and ideal clocks.
 PLACED_DIR          := $(CHECK_DIR)/flat_placed

@@ -51,6 +51,7 @@ step size_top make check-size-top
 step flat_timing make check-flat-timing
 step channels make check-channels
 step top_b0_checks make top-b0-checks
+step flat_timing_b0 make check-flat-timing-b0
 
 # HAND-OFF VIEWS
 step views make views
