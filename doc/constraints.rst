@@ -144,7 +144,7 @@ In shift mode the same exceptions use 10000 ps. There are no false paths or cloc
 Use in the flow
 ===============
 
-The bank flow reads the func SDC at every stage. It then frees ``scan_en`` from its case analysis and gives it the 450 ps input budget, so that the net to the 3,900 SE pins is buffered and the shift paths get hold repair along with the functional ones. Sign-off reads the SDC files as they are.
+The bank flow reads the func SDC at every stage. It then frees ``scan_en`` from its case analysis and bounds it to the 8 ns of the shift clock, so that the net to the 3,900 SE pins is buffered for slew and load and the shift paths get hold repair along with the functional ones. The top flow does the same for its 5,500 SE pins. Sign-off reads the SDC files as they are.
 
 Each SDC is read with every object query wrapped, so a name that matches nothing stops the stage. After scan stitching the flow runs ``check_setup`` and stops on any unconstrained endpoint, unclocked register or loop. After the clock tree the SDC is read again with ``clock_tree_built`` set, so that the port delays take their reference pins.
 

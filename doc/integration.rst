@@ -190,7 +190,7 @@ The block has 62 scan chains of SDFHx1 flops, shifted with ``scan_en`` at 1. ``s
      - the top's ring-clock flops
      - ring_clk
 
-The release run's top had 57 chains, 13 of them its own. They held 20,997 flops in all, the longest 448 against the limit of 500, and every chain shifted through on its final databases (Release run of commit b533f89: A0 and B0, section Own checks). The 62 chains have not yet been stitched. The flow writes the order of each chain to ``build/texel_cache/scan_chains.txt`` and ``build/texel_bank/scan_chains.txt``.
+The top has 62 chains, 18 of them its own (ports 44 to 61). They hold 23,086 flops, the longest chain 439 against the limit of 500, and every chain shifts through on the routed top of commit 8036027 (run record *Top level A0: clock gate parts by their registers' box, a routed top*). The flow writes the order of each chain to ``build/texel_cache/scan_chains.txt`` and ``build/texel_bank/scan_chains.txt``.
 
 Power
 =====

@@ -145,6 +145,8 @@ The banks take the synchroniser's output directly, since each bank has its own d
 
 Each domain can be reset alone. ENABLE and the other ring registers are in the ring domain, so a core reset leaves ENABLE as software last wrote it and a ring reset sets it to 1. A ring reset lets the accepted quads finish, and a core reset discards them, whatever ENABLE holds. After a ring reset the core domain sees ENABLE through its two-stage synchroniser, within the bound given in the interface note.
 
+INVALIDATE and SNAPSHOT each cross as two signals. Every write of 1 changes a toggle, which the core follows through its synchroniser, and each change the core sees outside its own reset starts the command once more. During a core reset the core follows the toggle without acting, so a write from before the reset is dropped and one after it is served. The bit that software reads is held in the ring domain, which raises a four-phase status request a cycle after the writes it asks about. The core acknowledges once nothing it has seen is left to serve and CORE_READY is high, and a write made while the request is raised asks once more after the acknowledgement. A ring reset returns the toggles to zero two ``ring_clk`` cycles after it asserts, by when the core sees that reset and ignores the change. The snapshot copy in the ring node is taken at the acknowledgement and cleared while the ring domain sees CORE_READY low. CORE_READY rises two cycles after the core reset ends, so that it is low for longer than a ``ring_clk`` cycle whenever the reset lasts one.
+
 Integration
 ===========
 
@@ -458,7 +460,7 @@ B0 ECO
 
 B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to 150 ps. It is a script on A0's routed databases that adds buffers, resizes cells and swaps Vt. RTL, clock tree, macros, pins and outlines stay frozen, at most 3% of instances are added and no cell moves more than 1 um. The bank ECO is one script on the master, checked in all four placements by the flat timing script. A0 is closed to A0's own targets, and leaves free sites near the RAM inputs and port registers for the B0 buffers.
 
-The bank's B0 starts from A0's routed database before fill and its extracted parasitics. B0's constraints differ from A0's only in the hold uncertainty and the data transition limit. The ECO first repairs transition to 150 ps with a 10% margin, then repairs hold to the 10 ps uncertainty with 4 ps of margin, and repairs setup only if it is lost. Cells that keep their footprint are locked during legalisation, so only new and widened cells move. The wires of every net whose pins or cells changed are removed and routed again incrementally, and fill is added last, as in A0. Sign-off judges B0 against A0's final database: logic, ports, pins, outline and clock tree must be unchanged, and the final netlist must prove equivalent to A0's synthesis.
+The bank's B0 starts from A0's routed database before fill and its extracted parasitics. B0's constraints differ from A0's only in the hold uncertainty and the data transition limit. The ECO first repairs transition to 150 ps with a 10% margin, then repairs hold to the 10 ps uncertainty with 7 ps of margin, and repairs setup only if it is lost. Cells that keep their footprint are locked during legalisation, so only new and widened cells move. The wires of every net whose pins or cells changed are removed and routed again incrementally, and fill is added last, as in A0. Sign-off judges B0 against A0's final database: logic, ports, pins, outline and clock tree must be unchanged, and the final netlist must prove equivalent to A0's synthesis.
 
 The top's B0 starts from A0's final database and its final extraction, takes the fill out, and times the banks through the B0 bank's views. Its constraints, too, differ from A0's only in the hold uncertainty and the data transition limit. It repairs transition with a 10% margin and hold with 4 ps of margin, and setup only if it is lost. Clock tree cells, clock nets and macros stay out of the repairs, SLVT stays within 20% of the cells, only new and widened cells move, and the changed nets are routed again before A0's finish stage adds the fill. Sign-off judges it against A0's final top in the same way as the bank.
 
