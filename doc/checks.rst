@@ -354,7 +354,7 @@ The other figures pass: hold is at least 14.1 ps at func SS and 22.7 ps at shift
 Mutants
 =======
 
-The sign-off mutant runs give these figures, the top's on the RTL and bench of the freeze (commit 78caa2b) and the bank's on commit 3b7e487, whose bank RTL is unchanged since. Both levels meet the bars of 26 of 30 and 14 of 20. The draw on the top's earlier RTL (commit 5ce93d4) caught the same counts and left the same mutants, with the second numbered 25.
+The sign-off mutant runs give these figures, the top's on the RTL and bench of the freeze (commit e319345) and the bank's on commit 3b7e487, whose bank RTL is unchanged since. Both levels meet the bars of 26 of 30 and 14 of 20. The top's draws on commits 78caa2b and 5ce93d4 caught the same counts and left the same mutants, with the second numbered 25 on commit 5ce93d4.
 
 .. list-table::
    :header-rows: 1

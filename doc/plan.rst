@@ -467,4 +467,4 @@ The top's B0 starts from A0's final database and its final extraction, takes the
 RTL freeze
 ==========
 
-The RTL is frozen at commit 78caa2b. Its changes since the first freeze (commit b28ff73) are the regional copies of the core reset (review findings R16 and R17, commit 5ce93d4) and the register stages of review finding R18. On it the top's bench passes its 14 items, with hit latency 11 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stay at 100% (515 lines, 189 branches), the mutant draws catch 28 of 30 and 17 of 20 with the same survivors as before (checks note, section Mutants), the four-state reset check passes, and the Murphi pipeline model finds no error, so the second review's cases (R12 to R14), which are bench runs, pass again. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
+The RTL is frozen at commit e319345. Its changes since the first freeze (commit b28ff73) are the regional copies of the core reset (review findings R16 and R17, commit 5ce93d4), the register stages of review finding R18 (frozen at commit 78caa2b), and the ring crossing of commit e319345. The crossing was changed because the bench runs ctrl_window and ctrl_reset lost writes of INVALIDATE and SNAPSHOT made while the bit still read 1 after its action and writes made soon after a core reset. Only the top's RTL changed, so the bank's A0 and B0 stand. On commit e319345 the top's bench passes its 16 items, with hit latency 11 cycles and 1,000 quads per 1,000 cycles, line and branch coverage stay at 100%, the mutant draws catch 28 of 30 and 17 of 20 with the same survivors as before (checks note, section Mutants), and the four-state reset check passes. The Murphi models, which leave the ring crossing out, find no error. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit states that reason.
