@@ -166,3 +166,13 @@ top_a0_parts,8036027,texel_cache,route,-107.0,-5697.3,-12.8,55,38,,,"40 passes, 
 top_a0_parts,8036027,texel_cache,eco,-103.3,-1652.6,-12.8,,,68435,,"Vt ECO: 2338 cells to SLVT (9.4%); figures from the finish stage's extraction (the ECO's own report read -1705.6 ps, not traced)"
 top_a0_parts,8036027,texel_cache,flat_timing,-91.0,,-12.8,,,,,"joined SPEF, 0 partly annotated drivers; shift SS and FF pass; bank own paths pass in all four placements; misses: top own func SS setup -91.0 (landing gates) and hold -12.8, u_bank3 in -62.5, u_bank1 in -17.3, func FF hold u_bank1/texel[406] into north_staged[406] -3.1 (top own FF hold -0.8 against -34.2 on commit c6633c4)"
 top_a0_parts,8036027,texel_cache,signoff,-117.8,-2767.0,-12.8,,38,68435,,"sign-off without drc, rtl, bench, coverage, mutants: setup -117.8 ps at SS (l2req_ready into a landing gate, 152 endpoints); hold -12.8 ps at SS (1 scan link), FF met; 779 slew pins (0.663 ns); 1 LVS short; port skew 92.4 ps SS; IR 1.76%/1.74% at 177 mW; gatesim, equiv, crossings pass; size check 52.0%, SLVT 9.4%, hold buffers 8.8%; scan shift pass"
+top_a0_crossing,e319345,texel_cache,bench,,,,,,,,"ring crossing repair: bench 16 of 16 (ctrl_window and ctrl_reset lost 18/42, 18/42, 12/40, 19/40, 6/40 and 16/40 tries on the RTL freeze of commit 78caa2b); coverage 100% lines and branches; mutants 28 of 30 and 17 of 20; reset check and Murphi models pass"
+top_a0_crossing,e319345,texel_bank,signoff,14.1,,7.0,,,,,"bank from an empty build folder (8 threads beside other jobs); SIGNOFF PASS texel_bank with 28 checks, 26.18 mW"
+top_a0_crossing,e319345,texel_bank_b0,signoff,13.5,,3.5,,,37941,,"B0 on that bank (3 threads, 51 minutes): 0.95% added, largest move 0.270 um; SIGNOFF PASS texel_bank_b0 with 28 checks; size, ECO and scan checks pass"
+top_a0_crossing,e319345,texel_cache,place,22.1,0.0,,,,,69245,"10 threads; 22424 cells after synthesis; 49% utilisation"
+top_a0_crossing,e319345,texel_cache,cts,-301.0,-48316.8,2.9,,,,71434,"2439 s on 10 threads; worst u_output.g_align[0].u_gate.u_icg_part1 from fill_busy; 8993 hold buffers (7.8%); port registers' mean 939.7 ps; 23 balance groups"
+top_a0_crossing,e319345,texel_cache,global_route,-141.4,-1465.6,-35.6,67,,,,"first global route: central channel 1, over banks 66"
+top_a0_crossing,e319345,texel_cache,global_route,-89.4,-1319.7,-2.7,59,,,,"after the repair and a second route: central channel 1, over banks 58; 4501 s on 10 threads"
+top_a0_crossing,e319345,texel_cache,route,-99.9,-1016.3,-14.1,59,16,,,"40 passes, 3365 s on 14 threads: 17666 markers after pass 0, 16 after the last (8 shorts, 7 spacing, 1 end-of-line), 6 at u_bank1's east edge, 7 on net63473 at x 196 um"
+top_a0_crossing,e319345,texel_cache,eco,-69.1,-843.3,-14.1,,,65175,,"Vt ECO: 90 cells to SLVT (5.6%); figures from the finish stage's extraction (the ECO's own report read -2268.3 ps, not traced)"
+top_a0_crossing,e319345,texel_cache,flat_timing,-95.0,,-14.1,,,,,"joined SPEF; shift SS and FF pass; bank own paths pass in all four placements; misses: top own func SS setup -95.0 and hold -2.7, u_bank1 in -9.7, outs of u_bank2 -39.3, u_bank1 -11.9, u_bank0 -5.5; func FF hold top own -14.1 (u_counters.input_hit[3])"
