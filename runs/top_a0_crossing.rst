@@ -188,3 +188,47 @@ The top's B0
     Error: b0_eco.tcl, 100 an existing cell moved more than 1 um
 
 Cells that keep their footprint are locked during legalisation, but a widened cell is free to move, and at the input ports there was no room beside it. The top's B0 sign-off, its checks and ``make check-flat-timing-b0`` have therefore not run.
+
+Sign-off of the routed top
+==========================
+
+``signoff run --only`` on every group but drc, coverage and mutants (10 jobs, 74 minutes, beside the project checks), with rtl in a run of its own::
+
+    SIGNOFF FAIL texel_cache (not signed off): 18 passed; failed: goals; open: routing, lvs, slack, clocks, electrical
+    PASS  rtl          6 of 6 items passed, 61 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - routed top of commit 8036027
+     - routed top of commit e319345
+   * - slack, setup at SS
+     - -117.8 ps, 152 endpoints, TNS -2.77 ns
+     - -97.9 ps, 62 endpoints, TNS -1.68 ns (``l2req_ready`` into ``u_miss_arbiter.g_landing[1].u_landing.g_entry[3].u_gate.u_icg/ENA``)
+   * - slack, hold
+     - -12.8 ps at SS on one scan link, FF met
+     - -2.7 ps at SS and TT (``u_output.align_sideband[18]`` to ``[82]``), -14.1 ps at FF on 9 endpoints (``g_result[3].u_result_queue.entries[6]`` to ``u_counters.input_hit[3]``)
+   * - electrical
+     - 779 pins over 200 ps at SS, worst 0.663 ns
+     - 658 pins over at SS, worst ``wire44634/A`` 0.681 ns
+   * - lvs
+     - 1 short
+     - 2 shorts, VDD to net61941 and VSS to net63473, both among the router's markers
+   * - clocks
+     - port-register skew 92.4 ps at SS, clock slew passes
+     - port-register skew 88.0 ps at SS (282 of 1,573 over), 60.4 ps at TT, 47.3 ps at FF; clock slew 64.3 ps at TT on 2 pins against 60 ps
+   * - routing
+     - 4 of 13 items
+     - 4 of 14 items
+   * - ir
+     - 1.76% on VDD, 1.74% on VSS, 177 mW
+     - pass, 1.77% at most, 174 mW
+   * - equiv, rtl, gatesim, crossings, bench, levels
+     - equiv, gatesim, crossings and levels pass; rtl and bench not run
+     - all pass (gatesim 24 of 24, bench 16 of 16)
+   * - goals
+     - open without the bench group
+     - 3 of 4 items; the fourth failed only on the stale pending row, since removed
+
+Not run: drc (most of a top sign-off run, and the router's markers are known), coverage and mutants (run on the RTL of commit e319345 above). The routed top meets neither setup nor hold at sign-off, so the top is not signed off; the ring crossing repair itself passes every check that reads it (bench, rtl, equiv, gatesim, crossings).
