@@ -183,7 +183,7 @@ Ahead of the table the log gives the clock latency and transition where each pla
 
 Before the join, each session listed 3,905 partially unannotated drivers on a top netlist from the tree stage with estimated parasitics (3,967 on the release databases), and the cells on the far side of each bank pin saw no wire. On that netlist the hold of the path from ``u_bank1/pending[12]`` into ``u_head.pending_copy[76]`` goes from -38.6 to +20.9 ps at func SS once the nets are joined (run record *Flat timing: nets joined across the bank pins*).
 
-The expected inputs are ``final.v`` and ``final.spef`` of each level in the build folder (``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_*_SPEF_SS`` and ``FLAT_*_SPEF_FF``). Until both levels are routed, ``make check-flat-timing-placed`` writes the netlists and estimated SPEF from the placed databases (``scripts/estimate_spef.tcl``) and times them with ideal clocks. Those figures are estimates.
+The expected inputs are ``final.v`` and ``final.spef`` of each level in the build folder (``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_*_SPEF_SS`` and ``FLAT_*_SPEF_FF``). ``make check-flat-timing-b0`` times revision B0 in the same way, from ``build/texel_cache_b0`` and ``build/texel_bank_b0`` with the B0 SDC of each mode, whose 10 ps hold uncertainty and 150 ps transition limit are those of the bank's B0 SDC too. Until both levels are routed, ``make check-flat-timing-placed`` writes the netlists and estimated SPEF from the placed databases (``scripts/estimate_spef.tcl``) and times them with ideal clocks. Those figures are estimates.
 
 The broken input is a missing bank SPEF (``make check-flat-timing-negative``):
 
